@@ -270,10 +270,11 @@ ALU arithmetic is 16-bit two's complement and wraps. The product is signed
      - constant zero
      - none
 
-An output register is not storage. A write to ``o<k>`` loads every link register
-whose select names ``o<k>``, and a write to an output register that no link
-selects is dropped. Constants wider than four bits, such as coefficients, are
-preloaded into registers by configuration.
+The output registers ``o0`` to ``o3`` are not storage. A write to ``o<k>``
+enters the PE's output stage and from there loads every link register whose
+select names ``o<k>``. A write to an output register that no link selects is
+dropped. Constants wider than four bits, such as coefficients, are preloaded
+into registers by configuration.
 
 Narrowing
 ---------
@@ -321,6 +322,14 @@ and the multiplier (into the product register) and writes the ALU result at
 its end. A adds into ``acc``, a one-cycle loop by architecture. W loads
 ``accn``. Every stage advances together or holds together.
 
+An ALU write to ``o0`` to ``o3`` goes at the end of E into the output stage
+``O``, which holds a valid bit, the output number ``k`` and 16 bits of data.
+``O`` is part of the interconnect wrapper and does not hold with the pipeline.
+It accepts a word when it is empty or when its own word leaves at the same
+edge. Its word leaves into every link register that selects ``o<k>``, at an
+edge where all of them can load, and it leaves at once when no link selects
+``o<k>``. ``O`` sustains one word per cycle and is emptied by the start clear.
+
 .. list-table:: Latencies seen by a program (instruction i)
    :header-rows: 1
    :widths: 45 55
@@ -330,7 +339,8 @@ its end. A adds into ``acc``, a one-cycle loop by architecture. W loads
    * - ALU result to ``r0`` to ``r7``
      - instruction i+1 (bypass from E to D)
    * - ALU result to ``o0`` to ``o3``
-     - selecting link registers, at the end of E of i
+     - output stage at the end of E of i, selecting link registers one edge
+       later
    * - mul or mac into ``acc``
      - the mac of instruction i+1, with no gap
    * - ``acc`` into ``accn``
@@ -342,9 +352,9 @@ its end. A adds into ``acc``, a one-cycle loop by architecture. W loads
 
 The distances are counted in instructions, so stalls never change them. A FIFO
 that an instruction names, in any slot and any number of times, is read once.
-With an unstalled pipeline, a word that i writes to an output register enters
-the neighbour's FIFO two cycles after i leaves D, and the neighbour's
-instruction in D can use it in the cycle after that.
+With an unstalled pipeline and free links, a word that i writes to an output
+register enters the neighbour's FIFO three cycles after i leaves D, and the
+neighbour's instruction in D can use it in the cycle after that.
 
 Branches, loops and halt
 ------------------------
@@ -369,23 +379,27 @@ The pipeline stalls when either condition holds:
 * ``d_wait``: the instruction in D names a FIFO whose head is not available to
   the PE, because the FIFO is empty or because the PE has already taken the
   current head and it has not yet been popped.
-* ``e_wait``: the instruction in E writes ``o<k>``, at least one link register
-  selects ``o<k>``, one of them is full and not sending its word at this edge,
-  and the output write of this instruction has not already been done.
+* ``e_wait``: the instruction in E writes ``o<k>``, the output stage cannot
+  accept a word at this edge, and the output write of this instruction has not
+  already been done.
+
+Whether the output stage can accept depends only on flops and on the
+registered ``ready`` inputs of the links, so the stall decision stays short.
 
 When the pipeline holds only because of ``d_wait``, the output write of the
-instruction in E still happens, once, at the first edge at which every
-selecting link register can load. A wrapper-clocked ``out_done`` flag records
-the write, suppresses a second one and is cleared when the pipeline advances.
-Without this rule the last output of a block would wait for the next block's
-first input.
+instruction in E into the output stage still happens, once, at the first edge
+at which the output stage can accept. A wrapper-clocked ``out_done`` flag
+records the write, suppresses a second one and is cleared when the pipeline
+advances. Without this rule the last output of a block would wait for the next
+block's first input.
 
 Interconnect wrapper
 ====================
 
 The interconnect wrapper (Kissler, sections 3.1.2 and 3.2) connects the PE to
-its four links. It holds the input FIFOs, the ``ready`` flops, the link
-registers and the route-through paths, and it never stalls with the pipeline.
+its four links. It holds the input FIFOs, the ``ready`` flops, the output
+stage, the link registers and the route-through paths, and it never stalls
+with the pipeline.
 
 Links
 -----
@@ -453,7 +467,8 @@ hybrid hierarchical clock gating of Kissler, section 5.1.2. Every gate is an
      - Clocks
      - Enable
    * - wrapper
-     - FIFOs, ``ready`` flops, link registers, taken bits, ``out_done``
+     - FIFOs, ``ready`` flops, output stage, link registers, taken bits,
+       ``out_done``
      - (active and run) or clear
    * - pipeline
      - PC, loop counters, halt, stage registers, product, ``acc``, ``accn``
@@ -471,6 +486,9 @@ hybrid hierarchical clock gating of Kissler, section 5.1.2. Every gate is an
    * - FIFO entry (fine)
      - one FIFO entry
      - push into that entry
+   * - output stage data (fine)
+     - data and output number of ``O``
+     - output write from E
    * - link data (fine)
      - one link register's data
      - load
@@ -701,8 +719,8 @@ and starts at the same edge.
      - State
    * - cleared in every PE, active or not
      - PC (to 0), halt, loop counters (reloaded), stage valids, product,
-       ``acc``, ``accn``, FIFOs, ``ready`` flops, link registers, taken bits,
-       ``out_done``
+       ``acc``, ``accn``, FIFOs, ``ready`` flops, output stage, link
+       registers, taken bits, ``out_done``
    * - cleared in the spine and buffers
      - crossbar stages, read-data registers, lane I/Q phase, result pairing
        registers, address generators, half states, input beat counter and
@@ -851,21 +869,50 @@ zero. Twelve PEs issue 12 MACs per cycle.
 
 The right side maps channels 2 and 3 onto tiles r0, r1 and r2 in the same way.
 
-The partial-sum link between two neighbouring PEs of a chain closes a loop.
-The later PE runs two cycles behind the earlier one, because a routed sample
-spends one edge in the earlier PE's link register before it reaches the later
-PE's FIFO. An output of the later PE reaches the earlier PE's FIFO three
-cycles after its instruction leaves D. The partial sum that the later PE forms
-in its instruction k therefore reaches the earlier PE about five cycles after
-that PE's own instruction k. If the earlier PE adds, in instruction k, the
-partial sum of instruction k-P, the loop has a slack of P words for a round
-trip of about L = 5 cycles and carries at most P/L words per cycle. Taps one
-sample (two words) apart would therefore run below half rate. Each partial-sum link is therefore primed
-with six zero words (even, so that I stays with I). The consuming PE adds
-constant zero in place of the partial-sum FIFO for its first six instructions
-(``loop0`` with reload 5) and then loops on the real FIFO.
+The partial-sum link between two neighbouring PEs of a chain closes a loop. The
+later PE runs two cycles behind the earlier one, because a routed sample spends
+one edge in the earlier PE's link register before it reaches the later PE's
+FIFO. The partial sum that the later PE writes in its instruction k passes
+through its output stage and link register and enters the earlier PE's FIFO
+three cycles after that instruction leaves D. The earlier PE can therefore
+first add it in its own instruction k+6, so the loop latency is L = 6 cycles.
 
-The taps are therefore three samples apart, and per lane word with 16-bit wrapping adds::
+If the earlier PE adds, in instruction k, the partial sum of instruction k-P,
+the loop carries P words. With two-entry FIFOs whose ``ready`` is a flop, the
+loop runs at full rate only when P equals L. A smaller P leaves the loop
+waiting for its partial sums, and a larger P leaves words queued in the
+FIFOs, which holds the chain back as well.
+
+.. list-table:: Workload rate against priming (reference model, steady state)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - P
+     - MACs per cycle
+     - Beats per cycle, in and out
+   * - 4
+     - 8.31
+     - 0.692
+   * - 5
+     - 10.15
+     - 0.846
+   * - 6
+     - 12.00
+     - 1.000
+   * - 7
+     - 7.20
+     - 0.600
+   * - 8
+     - 2.40
+     - 0.200
+
+Each partial-sum link is therefore primed with six zero words. Six is even, so
+I stays with I and Q with Q. The consuming PE adds constant zero in place of
+the partial-sum FIFO for its first six instructions (``loop0`` with reload 5)
+and then loops on the real FIFO.
+
+The taps are therefore three samples apart. Per lane word, with 16-bit
+wrapping adds, the kernel computes::
 
    y[k] = n(h0*x[k-4]) + n(h1*x[k-10]) + n(h2*x[k-16])
 

@@ -37,13 +37,23 @@ module tcpa_pe_interconnect
   logic [3:0] routes_done;
 
   logic [3:0] link_blocked;
+  logic [3:0] link_can_load;
   logic [3:0] link_load;
   logic [3:0] link_taken;
   logic [3:0] link_taken_next;
   logic [3:0] route_take;
-  logic [3:0] output_blocked;
-  logic [3:0] output_pending;
-  logic [3:0] output_write;
+
+  logic [3:0] port_clear;
+  logic [1:0] e_out_port;
+  logic out_clk;
+  logic out_valid;
+  logic [1:0] out_port;
+  logic [15:0] out_data;
+  logic out_leave;
+  logic [3:0] out_send;
+  logic out_accept;
+  logic out_pending;
+  logic out_write;
   logic out_done;
 
   // select decode
@@ -65,28 +75,57 @@ module tcpa_pe_interconnect
                               | select_route[DIR_WEST][fifo];
   end
 
-  // output writes from E
+  // output register
   assign link_blocked = link_out_valid & ~link_out_ready;
+  assign link_can_load = ~link_blocked;
 
-  for (genvar port = 0; port < 4; port++) begin : g_output
-    assign output_blocked[port] = (select_output[DIR_NORTH][port] & link_blocked[DIR_NORTH])
-                                | (select_output[DIR_EAST][port] & link_blocked[DIR_EAST])
-                                | (select_output[DIR_SOUTH][port] & link_blocked[DIR_SOUTH])
-                                | (select_output[DIR_WEST][port] & link_blocked[DIR_WEST]);
+  for (genvar port = 0; port < 4; port++) begin : g_port_clear
+    assign port_clear[port] = (~select_output[DIR_NORTH][port] | link_can_load[DIR_NORTH])
+                            & (~select_output[DIR_EAST][port] | link_can_load[DIR_EAST])
+                            & (~select_output[DIR_SOUTH][port] | link_can_load[DIR_SOUTH])
+                            & (~select_output[DIR_WEST][port] | link_can_load[DIR_WEST]);
   end
 
-  assign output_pending = e_out_write & {4{~out_done}};
-  assign output_write = output_pending & ~output_blocked;
-  assign e_wait = |(output_pending & output_blocked);
+  // a word for an output that no link selects leaves at once and is dropped
+  assign out_leave = out_valid & port_clear[out_port];
+  assign out_send = {4{out_leave}} & (4'd1 << out_port);
+  assign out_accept = ~out_valid | out_leave;
 
-  // out_done is set when an output write happens while decode holds the pipeline,
+  assign e_out_port = {e_out_write[3] | e_out_write[2], e_out_write[3] | e_out_write[1]};
+  assign out_pending = (|e_out_write) & ~out_done;
+  assign out_write = out_pending & out_accept;
+  assign e_wait = out_pending & ~out_accept;
+
+  always_ff @(posedge wrapper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (clear) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= out_write | (out_valid & ~out_leave);
+    end
+  end
+
+  tcpa_clock_gate u_out_gate (
+    .clk(wrapper_clk),
+    .enable(out_write),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_port <= e_out_port;
+    out_data <= alu_result;
+  end
+
+  // out_done is set when the output write happens while decode holds the pipeline,
   // so the write is not repeated before the pipeline advances
   always_ff @(posedge wrapper_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_done <= 1'b0;
     end else if (clear || advance) begin
       out_done <= 1'b0;
-    end else if (|output_write) begin
+    end else if (out_write) begin
       out_done <= 1'b1;
     end
   end
@@ -97,7 +136,7 @@ module tcpa_pe_interconnect
                             & fifo_not_empty[route_fifo[link]]
                             & ~link_taken[link]
                             & ~link_blocked[link];
-    assign link_load[link] = route_take[link] | (|(select_output[link] & output_write));
+    assign link_load[link] = route_take[link] | (|(select_output[link] & out_send));
   end
 
   // pop when every consumer has taken the head
@@ -174,7 +213,7 @@ module tcpa_pe_interconnect
     );
 
     always_ff @(posedge link_clk) begin
-      word <= is_route[link] ? fifo_head[route_fifo[link]] : alu_result;
+      word <= is_route[link] ? fifo_head[route_fifo[link]] : out_data;
     end
 
     assign link_out_data[link] = word;
