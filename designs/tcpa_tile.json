@@ -1,0 +1,86 @@
+{
+  "top": "tcpa_tile",
+  "files": [
+    "rtl/tcpa_pkg.sv",
+    "rtl/tcpa_clock_gate.sv",
+    "rtl/tcpa_pe_fifo.sv",
+    "rtl/tcpa_pe_narrow.sv",
+    "rtl/tcpa_pe_config.sv",
+    "rtl/tcpa_pe_control.sv",
+    "rtl/tcpa_pe_datapath.sv",
+    "rtl/tcpa_pe_interconnect.sv",
+    "rtl/tcpa_pe.sv",
+    "rtl/tcpa_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tcpa_tb",
+    "files": [
+      "rtl/tcpa_sync.sv",
+      "rtl/tcpa_reset_sync.sv",
+      "rtl/tcpa_skid.sv",
+      "rtl/tcpa_xbar.sv",
+      "rtl/tcpa_sram_2p.sv",
+      "rtl/tcpa_address_generator.sv",
+      "rtl/tcpa_half_state.sv",
+      "rtl/tcpa_input_writer.sv",
+      "rtl/tcpa_lane_reader.sv",
+      "rtl/tcpa_result_packer.sv",
+      "rtl/tcpa_result_reader.sv",
+      "rtl/tcpa_ahb_slave.sv",
+      "rtl/tcpa_regs.sv",
+      "rtl/tcpa_top.sv",
+      "tb/tcpa_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=crossbar",
+      "+test=isa",
+      "+test=stalls",
+      "+test=startstop",
+      "+test=framing",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_ahb"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_l0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/array.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tcpa_tile/config.mk",
+    "sdc": [
+      "constraints/tcpa_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Power-Efficient Tightly-Coupled Processor Arrays for Digital Signal Processing (Kissler, 2011), chapters 3 and 5"
+    ]
+  }
+}
