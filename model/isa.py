@@ -1,6 +1,6 @@
 import re
 
-INSTR_DEPTH = 16
+INSTR_DEPTH = 18
 
 ALU_OPS = ["add", "sub", "and", "or", "xor", "asr", "shl", "mov"]
 MAC_OPS = ["nop", "mul", "mac", "rsv"]

@@ -5,7 +5,7 @@ package tcpa_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // array sizes
-  localparam int INSTR_DEPTH = 16;
+  localparam int INSTR_DEPTH = 18;
   localparam int PC_WIDTH = $clog2(INSTR_DEPTH);
   localparam int DATA_WIDTH = 16;
   localparam int ACC_WIDTH = 32;
