@@ -1,0 +1,169 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD := $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 4
+OPENROAD ?= openroad
+
+# ORFS in one build folder per level
+# Each call runs one list of ORFS targets in order, with the level's own folders and core count.
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1) \
+  RESULTS_DIR=$(FLOW_BUILD)/$(1)/results \
+  LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+  REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+  NUM_CORES=$(FLOW_CORES) $(2)
+
+# Content stamps. A stamp is rewritten only when the hash of its inputs changes, so a stage is redone
+# for a changed file and never for a touched one.
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sed 's|$(FLOW_ROOT)/||' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# tile inputs by stage
+TILE := $(FLOW_BUILD)/tcpa_tile
+TILE_RESULTS := $(TILE)/results
+TILE_RTL := $(FLOW_ROOT)/rtl/tcpa_pkg.sv $(sort $(wildcard $(FLOW_ROOT)/rtl/tcpa_pe*.sv)) \
+  $(FLOW_ROOT)/rtl/tcpa_clock_gate.sv $(FLOW_ROOT)/rtl/tcpa_tile.sv
+TILE_SDC := $(FLOW_ROOT)/constraints/tcpa_tile.flow.sdc $(FLOW_ROOT)/constraints/tcpa_tile.func.sdc
+TILE_CONFIG := $(FLOW_ROOT)/flow/tcpa_tile/config.mk
+TILE_FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,core_size.tcl tile_pins.tcl scan_replace.tcl \
+  tracks.tcl fastroute.tcl tile_pdn.tcl)
+TILE_PLACE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,scan_stitch.tcl scan_chain.tcl)
+
+$(eval $(call content_stamp,$(TILE)/stamps/synth,$(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG)))
+$(eval $(call content_stamp,$(TILE)/stamps/floorplan,$(TILE_FLOORPLAN_SCRIPTS) $(TILE_CONFIG)))
+$(eval $(call content_stamp,$(TILE)/stamps/place,$(TILE_PLACE_SCRIPTS) $(TILE_CONFIG)))
+
+# tile stages
+$(TILE)/synth.done: $(TILE)/stamps/synth
+	$(call orfs,tcpa_tile,do-yosys-canonicalize)
+	$(call orfs,tcpa_tile,do-yosys)
+	$(call orfs,tcpa_tile,do-1_synth)
+	touch $@
+
+$(TILE)/floorplan.done: $(TILE)/synth.done $(TILE)/stamps/floorplan
+	$(call orfs,tcpa_tile,do-floorplan)
+	touch $@
+
+$(TILE)/global_place.done: $(TILE)/floorplan.done $(TILE)/stamps/place
+	$(call orfs,tcpa_tile,do-3_1_place_gp_skip_io)
+	$(call orfs,tcpa_tile,do-3_2_place_iop)
+	$(call orfs,tcpa_tile,do-3_3_place_gp)
+	touch $@
+
+$(TILE)/place.done: $(TILE)/global_place.done
+	$(call orfs,tcpa_tile,do-3_4_place_resized)
+	$(call orfs,tcpa_tile,do-3_5_place_dp)
+	$(call orfs,tcpa_tile,do-3_place do-3_place.sdc)
+	touch $@
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-check
+tile-synth: $(TILE)/synth.done
+tile-floorplan: $(TILE)/floorplan.done
+tile-global-place: $(TILE)/global_place.done
+tile-place: $(TILE)/place.done
+
+tile-check: $(TILE)/place.done
+	TCPA_LEVEL=tcpa_tile TCPA_PLACED=$(TILE_RESULTS)/3_place.odb TCPA_FLOORPLAN=$(TILE_RESULTS)/2_floorplan.odb \
+	TCPA_CONFIG=$(TILE_CONFIG) $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/check_floorplan.tcl
+
+# tile views from the placed database
+# Each corner's Liberty is written in a session of its own, so that no view takes another corner's
+# clock-to-output. The top reads these until the tile is routed.
+TILE_VIEWS := $(FLOW_BUILD)/tcpa_tile_views
+TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/3_place.odb
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+$(TILE_VIEWS)/views.done: $(TILE)/place.done $(FLOW_ROOT)/flow/lib/tile_views.tcl
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_VIEW_DB=$(TILE_VIEW_SOURCE) TCPA_VIEW_DIR=$(TILE_VIEWS) \
+	  TCPA_VIEW_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_$${corner%%:*}.lib TCPA_VIEW_CORNER=$${corner##*:} \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/lib/tile_views.tcl > $(TILE_VIEWS)/$${corner##*:}.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS)/views.done
+
+# top inputs by stage
+TOP := $(FLOW_BUILD)/tcpa_top
+TOP_RESULTS := $(TOP)/results
+TOP_RTL := $(sort $(wildcard $(FLOW_ROOT)/rtl/tcpa_*.sv))
+TOP_SDC := $(FLOW_ROOT)/constraints/tcpa_top.flow.sdc $(FLOW_ROOT)/constraints/tcpa_top.func.sdc
+TOP_CONFIG := $(FLOW_ROOT)/flow/tcpa_top/config.mk
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_size.tcl top_pins.tcl top_floorplan.tcl \
+  top_macros.tcl scan_replace.tcl tracks.tcl fastroute.tcl top_pdn.tcl)
+TOP_PLACE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_scan_stitch.tcl scan_chain.tcl)
+
+$(eval $(call content_stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP)/stamps/floorplan,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP)/stamps/place,$(TOP_PLACE_SCRIPTS) $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP)/stamps/views,$(addprefix $(TILE_VIEWS)/,tcpa_tile.lef tcpa_tile_slow.lib \
+  tcpa_tile_typ.lib tcpa_tile_fast.lib)))
+
+# top stages
+# The views are made before their stamp is taken, which needs make's order of prerequisites (-j1).
+$(TOP)/synth.done: $(TILE_VIEWS)/views.done $(TOP)/stamps/synth $(TOP)/stamps/views
+	$(call orfs,tcpa_top,do-yosys-canonicalize)
+	$(call orfs,tcpa_top,do-yosys)
+	$(call orfs,tcpa_top,do-1_synth)
+	touch $@
+
+# Every macro is placed by script in the floorplan step, so the macro placer's step is a copy.
+$(TOP)/floorplan.done: $(TOP)/synth.done $(TOP)/stamps/floorplan
+	$(call orfs,tcpa_top,do-2_1_floorplan)
+	cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb
+	$(call orfs,tcpa_top,do-2_3_floorplan_tapcell)
+	$(call orfs,tcpa_top,do-2_4_floorplan_pdn)
+	$(call orfs,tcpa_top,do-2_floorplan do-2_floorplan.sdc)
+	touch $@
+
+$(TOP)/global_place.done: $(TOP)/floorplan.done $(TOP)/stamps/place
+	$(call orfs,tcpa_top,do-3_1_place_gp_skip_io)
+	$(call orfs,tcpa_top,do-3_2_place_iop)
+	$(call orfs,tcpa_top,do-3_3_place_gp)
+	touch $@
+
+$(TOP)/place.done: $(TOP)/global_place.done
+	$(call orfs,tcpa_top,do-3_4_place_resized)
+	$(call orfs,tcpa_top,do-3_5_place_dp)
+	$(call orfs,tcpa_top,do-3_place do-3_place.sdc)
+	touch $@
+
+.PHONY: top-synth top-floorplan top-global-place top-place top-check check-floorplan
+top-synth: $(TOP)/synth.done
+top-floorplan: $(TOP)/floorplan.done
+top-global-place: $(TOP)/global_place.done
+top-place: $(TOP)/place.done
+
+top-check: $(TOP)/place.done
+	TCPA_LEVEL=tcpa_top TCPA_PLACED=$(TOP_RESULTS)/3_place.odb TCPA_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb \
+	TCPA_CONFIG=$(TOP_CONFIG) $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/check_floorplan.tcl
+
+check-floorplan: tile-check
+
+# slow-corner timing after global and detailed placement, in the functional mode
+.PHONY: tile-timing
+tile-timing: $(TILE)/place.done
+	for stage in 3_3_place_gp 3_place; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_DB=$(TILE_RESULTS)/$$stage.odb \
+	  TCPA_SDC=$(FLOW_ROOT)/constraints/tcpa_tile.func.sdc \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/place_timing.tcl > $(TILE)/reports/$${stage}_timing.txt || exit 1; \
+	  grep -E '^(setup|hold)' $(TILE)/reports/$${stage}_timing.txt | sed "s/^/$$stage: /"; \
+	done
+
+# placement-stage setup repair, for the figures after placement; the clock tree stage starts from 3_place
+$(TILE)/place_repair.done: $(TILE)/place.done
+	$(call orfs,tcpa_tile,do-3_6_place_repair_timing)
+	touch $@
+
+.PHONY: tile-place-repair
+tile-place-repair: $(TILE)/place_repair.done

@@ -1,0 +1,67 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = tcpa_top
+export DESIGN_NICKNAME = tcpa_top
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TCPA_FLOW = $(PROJECT_ROOT)/flow
+export TCPA_CONSTRAINTS = $(PROJECT_ROOT)/constraints
+TILE_VIEWS = $(PROJECT_ROOT)/build/flow/tcpa_tile_views
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# synthesis
+# The tile and the SRAMs are read as macros from their Liberty views, so their RTL stays a black box.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/tcpa_pkg.sv \
+  $(filter-out %/tcpa_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/tcpa_*.sv)))
+export SDC_FILE = $(TCPA_CONSTRAINTS)/tcpa_top.flow.sdc
+export TCPA_FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/tcpa_tile.lef $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/tcpa_tile_slow.lib $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/tcpa_tile_fast.lib $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(TILE_VIEWS)/tcpa_tile_typ.lib $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# floorplan
+export TCPA_SPINE_WIDTH = 150
+export TCPA_TILE_CHANNEL = 20
+export TCPA_SOUTH_STRIP = 100
+export TCPA_SRAM_CHANNEL = 60
+export TCPA_SRAM_HALO = 5
+export TCPA_TILE_HALO = 5
+export TCPA_CORE_MARGIN = 9.6 7.56
+export PRE_FLOORPLAN_TCL = $(TCPA_FLOW)/lib/top_size.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(TCPA_FLOW)/lib/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(TCPA_FLOW)/lib/top_floorplan.tcl
+export MACRO_PLACE_HALO = 5 5
+export MAKE_TRACKS = $(TCPA_FLOW)/lib/tracks.tcl
+export FASTROUTE_TCL = $(TCPA_FLOW)/lib/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PDN_TCL = $(TCPA_FLOW)/lib/top_pdn.tcl
+
+# placement
+# Tie cells for the tiles' array-edge links are pulled onto the tiles' outer edges, where no row is
+# free, so the legalizer may move them across a whole tile.
+export PLACE_DENSITY = 0.55
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1800 700}
+export POST_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_scan_stitch.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TCPA_FLOW)/lib/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TCPA_FLOW)/lib/global_route_layers.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
