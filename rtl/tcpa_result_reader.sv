@@ -234,7 +234,9 @@ module tcpa_result_reader (
         m_axis_tdata <= {beat_high, beat_low};
       end
     end
-    if (queue_push) begin
+    // The tail slot is written on every arriving beat, not only on a push, so that m_axis_tready
+    // stays out of the queue's write enable. The credits keep the tail slot free whenever a beat arrives.
+    if (data_valid) begin
       queue[queue_tail] <= {data_last, beat_high, beat_low};
     end
   end
