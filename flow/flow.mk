@@ -4,14 +4,15 @@ FLOW_CORES ?= 4
 OPENROAD ?= openroad
 
 # ORFS in one build folder per level
-# Each call runs one list of ORFS targets in order, with the level's own folders and core count.
+# Each call runs one list of ORFS targets in order, with the level's own folders and core count. A
+# third argument names another build folder for the same level.
 orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
-  WORK_HOME=$(FLOW_BUILD)/$(1) \
-  RESULTS_DIR=$(FLOW_BUILD)/$(1)/results \
-  LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
-  REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
-  OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+  WORK_HOME=$(FLOW_BUILD)/$(or $(3),$(1)) \
+  RESULTS_DIR=$(FLOW_BUILD)/$(or $(3),$(1))/results \
+  LOG_DIR=$(FLOW_BUILD)/$(or $(3),$(1))/logs \
+  REPORTS_DIR=$(FLOW_BUILD)/$(or $(3),$(1))/reports \
+  OBJECTS_DIR=$(FLOW_BUILD)/$(or $(3),$(1))/objects \
   NUM_CORES=$(FLOW_CORES) $(2)
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs changes, so a stage is redone
@@ -144,11 +145,34 @@ top-floorplan: $(TOP)/floorplan.done
 top-global-place: $(TOP)/global_place.done
 top-place: $(TOP)/place.done
 
+$(TOP)/place_repair.done: $(TOP)/place.done
+	$(call orfs,tcpa_top,do-3_6_place_repair_timing)
+	touch $@
+
+.PHONY: top-place-repair
+top-place-repair: $(TOP)/place_repair.done
+
+# global route of the repaired placement, to judge congestion before the clock tree
+GRT_ITERATIONS ?= 30
+
+$(TOP)/place_route.done: $(TOP)/place_repair.done $(FLOW_ROOT)/flow/place_route.tcl
+	TCPA_FLOW=$(FLOW_ROOT)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	TCPA_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TCPA_GRT_DB=$(TOP_RESULTS)/3_7_place_route.odb \
+	TCPA_GRT_ITERATIONS=$(GRT_ITERATIONS) TCPA_GRT_REPORT=$(TOP)/reports/3_7_congestion.rpt \
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -exit $(FLOW_ROOT)/flow/place_route.tcl > $(TOP)/logs/3_7_place_route.log
+	touch $@
+
+.PHONY: top-place-route
+top-place-route: $(TOP)/place_route.done
+
 top-check: $(TOP)/place.done
 	TCPA_LEVEL=tcpa_top TCPA_PLACED=$(TOP_RESULTS)/3_place.odb TCPA_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb \
 	TCPA_CONFIG=$(TOP_CONFIG) $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/check_floorplan.tcl
 
-check-floorplan: tile-check
+# CI holds the tile to its targets after global placement, where its chains are already stitched
+check-floorplan: $(TILE)/global_place.done
+	TCPA_LEVEL=tcpa_tile TCPA_PLACED=$(TILE_RESULTS)/3_3_place_gp.odb TCPA_FLOORPLAN=$(TILE_RESULTS)/2_floorplan.odb \
+	TCPA_CONFIG=$(TILE_CONFIG) $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/check_floorplan.tcl
 
 # slow-corner timing after global and detailed placement, in the functional mode
 .PHONY: tile-timing
@@ -167,3 +191,36 @@ $(TILE)/place_repair.done: $(TILE)/place.done
 
 .PHONY: tile-place-repair
 tile-place-repair: $(TILE)/place_repair.done
+
+# early sign-off on what CI builds: the tile after global placement, and the top's netlist with the
+# tile as a black box, so that neither waits for the tile's views
+SIGNOFF ?= signoff
+TOP_EARLY := $(FLOW_BUILD)/tcpa_top_early
+
+$(TOP_EARLY)/synth.done: $(TOP)/stamps/synth
+	$(call orfs,tcpa_top,TCPA_TILE_BLACKBOX=1 do-yosys-canonicalize,tcpa_top_early)
+	$(call orfs,tcpa_top,TCPA_TILE_BLACKBOX=1 do-yosys,tcpa_top_early)
+	touch $@
+
+.PHONY: signoff-early
+signoff-early: $(TILE)/global_place.done $(TOP_EARLY)/synth.done
+	status=0; \
+	$(SIGNOFF) run signoff/tcpa_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb \
+	  --out build/signoff/tcpa_tile.early || status=1; \
+	$(SIGNOFF) run signoff/tcpa_top.toml --early $(TOP_EARLY)/results/1_2_yosys.v \
+	  --out build/signoff/tcpa_top.early || status=1; \
+	exit $$status
+
+# pictures of the placed levels, drawn by klayout from instance boxes
+PICTURES := $(FLOW_BUILD)/pictures
+KLAYOUT ?= klayout
+
+.PHONY: pictures
+pictures: $(TILE)/place_repair.done $(TOP)/place_repair.done
+	mkdir -p $(PICTURES)
+	TCPA_DB=$(TILE_RESULTS)/3_6_place_repair_timing.odb TCPA_BOXES=$(PICTURES)/tile_boxes.txt TCPA_GROUP='u_pe1*' \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES)/tile.log
+	$(KLAYOUT) -b -r $(FLOW_ROOT)/flow/picture.py -rd boxes=$(PICTURES)/tile_boxes.txt -rd image=$(PICTURES)/tile_placed.png
+	TCPA_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TCPA_BOXES=$(PICTURES)/top_boxes.txt TCPA_GROUP='u_xbar*' \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES)/top.log
+	$(KLAYOUT) -b -r $(FLOW_ROOT)/flow/picture.py -rd boxes=$(PICTURES)/top_boxes.txt -rd image=$(PICTURES)/top_placed.png

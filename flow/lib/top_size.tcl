@@ -19,17 +19,20 @@ set foot [expr {2 * $pair_height + 2 * $::env(TCPA_SRAM_HALO)}]
 set ::top(tile_y) [expr {$::top(sram_y) + $foot + $::env(TCPA_TILE_CHANNEL)}]
 
 # tile rows on whole rows of cells so that every channel is the same
+# The tie cells that hold the array-edge link inputs need rows of their own next to those pins, so a
+# margin is left above row 2 and outside the outer tile edges.
+set tie_margin $::env(TCPA_TIE_MARGIN)
 set row_height 3.78
 set pitch [expr {$::top(tile_height) + $::env(TCPA_TILE_CHANNEL)}]
 set ::top(tile_pitch) [expr {floor($pitch / $row_height) * $row_height}]
-set core_top [expr {$::top(tile_y) + 2 * $::top(tile_pitch) + $::top(tile_height) + $::env(TCPA_TILE_HALO)}]
+set core_top [expr {$::top(tile_y) + 2 * $::top(tile_pitch) + $::top(tile_height) + $tie_margin}]
 set core_height [expr {ceil(($core_top - $margin_y) / $row_height) * $row_height}]
 
 set site 0.48
-set core_width [expr {2 * $::top(tile_width) + $::env(TCPA_SPINE_WIDTH)}]
+set core_width [expr {2 * ($::top(tile_width) + $tie_margin) + $::env(TCPA_SPINE_WIDTH)}]
 set core_width [expr {ceil($core_width / $site) * $site}]
-set ::top(left_x) $margin_x
-set ::top(right_x) [expr {$margin_x + $core_width - $::top(tile_width)}]
+set ::top(left_x) [expr {$margin_x + $tie_margin}]
+set ::top(right_x) [expr {$margin_x + $core_width - $tie_margin - $::top(tile_width)}]
 set ::top(core) [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 set ::env(CORE_AREA) $::top(core)

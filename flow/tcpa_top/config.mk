@@ -11,6 +11,8 @@ SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # synthesis
 # The tile and the SRAMs are read as macros from their Liberty views, so their RTL stays a black box.
+# For early sign-off of the netlist, ahead of the tile's views, TCPA_TILE_BLACKBOX = 1 leaves the
+# tile a black box by name instead.
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/tcpa_pkg.sv \
   $(filter-out %/tcpa_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/tcpa_*.sv)))
@@ -19,21 +21,31 @@ export TCPA_FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 7407
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-export ADDITIONAL_LEFS = $(TILE_VIEWS)/tcpa_tile.lef $(SRAM_VIEWS)/lef/$(SRAM).lef
-export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/tcpa_tile_slow.lib $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/tcpa_tile_fast.lib $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(TILE_VIEWS)/tcpa_tile_typ.lib $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+TCPA_TILE_BLACKBOX ?= 0
+ifeq ($(TCPA_TILE_BLACKBOX),1)
+export SYNTH_BLACKBOXES = tcpa_tile
+TILE_VIEW =
+else
+TILE_VIEW = $(TILE_VIEWS)/tcpa_tile
+endif
+export ADDITIONAL_LEFS = $(if $(TILE_VIEW),$(TILE_VIEW).lef) $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(if $(TILE_VIEW),$(TILE_VIEW)_slow.lib) $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(if $(TILE_VIEW),$(TILE_VIEW)_fast.lib) $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(if $(TILE_VIEW),$(TILE_VIEW)_typ.lib) $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
 
 # floorplan
-export TCPA_SPINE_WIDTH = 150
+# Every north-south signal above the foot runs in the spine, because the tiles block Metal1 to Metal4
+# and Metal5 runs east to west. A 150 um spine gave it about half the vertical tracks it needed.
+export TCPA_SPINE_WIDTH = 300
 export TCPA_TILE_CHANNEL = 20
 export TCPA_SOUTH_STRIP = 100
 export TCPA_SRAM_CHANNEL = 60
 export TCPA_SRAM_HALO = 5
 export TCPA_TILE_HALO = 5
+export TCPA_TIE_MARGIN = 20
 export TCPA_CORE_MARGIN = 9.6 7.56
 export PRE_FLOORPLAN_TCL = $(TCPA_FLOW)/lib/top_size.tcl
 export LOAD_ADDITIONAL_FILES = 0
@@ -47,10 +59,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(TCPA_FLOW)/lib/top_pdn.tcl
 
 # placement
-# Tie cells for the tiles' array-edge links are pulled onto the tiles' outer edges, where no row is
-# free, so the legalizer may move them across a whole tile.
 export PLACE_DENSITY = 0.55
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1800 700}
 export POST_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_scan_stitch.tcl
 
 # clock tree
