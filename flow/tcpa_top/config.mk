@@ -42,7 +42,9 @@ export CORNERS = slow fast
 export TCPA_SPINE_WIDTH = 300
 export TCPA_TILE_CHANNEL = 20
 export TCPA_SOUTH_STRIP = 100
-export TCPA_SRAM_CHANNEL = 60
+# Every net of an SRAM pair leaves its channel sideways on Metal3 and Metal5, about 160 of them, which
+# filled a 60 um mouth.
+export TCPA_SRAM_CHANNEL = 80
 export TCPA_SRAM_HALO = 5
 export TCPA_TILE_HALO = 5
 export TCPA_TIE_MARGIN = 20
@@ -60,6 +62,8 @@ export PDN_TCL = $(TCPA_FLOW)/lib/top_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_beat_mux.tcl
+export PRE_RESIZE_TCL = $(TCPA_FLOW)/lib/top_beat_mux.tcl
 export POST_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_scan_stitch.tcl
 
 # clock tree
