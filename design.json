@@ -64,13 +64,15 @@
     "plusargs": [
       "+test=workload",
       "+test=crossbar",
-      "+test=isa",
+      "+test=array",
+      "+test=buffers",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=ahb",
       "+test=stalls",
       "+test=startstop",
-      "+test=framing",
-      "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_ahb"
+      "+test=isa",
+      "+test=framing"
     ],
     "timescale": "1ns/1ps"
   },

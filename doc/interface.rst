@@ -655,16 +655,22 @@ through a synchronizer in its own domain, and either may be asserted alone.
   result block in progress ends without ``tlast``, so the receiver must drop
   a packet shorter than 256 beats. After release every core register is at
   its reset value, the array is stopped and every buffer half is empty.
-  Software waits for ``HSTATUS[0]`` to read 1 before it accesses a core
+  Core register accesses end with ERROR until ``HSTATUS[0]`` reads 1, about
+  three ``clk`` and two ``hclk`` cycles after the core reset synchronizer
+  releases, so software waits for that bit before it accesses a core
   register. The instruction memories and the registers ``r0`` to ``r7``
   keep their contents across a core reset but have no defined value after
   power-up.
 * While ``hresetn`` is asserted no AHB transfer is taken, ``ahb_hreadyout``
   is 1 and ``ahb_hresp`` is OKAY. The core keeps running and its
-  configuration does not change. After release, ``HSTATUS[0]`` reads 0 until
-  its two-flop synchronizer has sampled the core side, and the first core
-  register access completes normally, with wait states until the crossing is
-  idle.
+  configuration does not change. The slave's reset synchronizer releases it
+  at the second rising ``hclk`` edge after ``hresetn`` rises, so the first
+  address phase that it takes is sampled at the third rising edge. A
+  transfer started earlier is not taken, and the master must not start one,
+  as with any slave that synchronizes its reset. ``HSTATUS[0]`` then reads 0
+  until its two-flop synchronizer has sampled the core side, and the first
+  core register access completes normally, with wait states until the
+  crossing is idle.
 
 Stream restart
 --------------
@@ -691,5 +697,7 @@ Scan
 
 In functional operation ``scan_mode`` and ``scan_en`` are tied to 0. In test,
 ``scan_mode`` is 1, ``scan_en`` selects shift, and the eight chains run from
-``scan_in[i]`` to ``scan_out[i]`` at 25 MHz. ``scan_out`` is driven only once
-the chains are stitched by the flow.
+``scan_in[i]`` to ``scan_out[i]`` at 25 MHz. Chains 0 to 5 pass through tiles
+l0, l1, l2, r0, r1 and r2, chain 6 holds the ``clk`` flops outside the tiles
+and chain 7 the ``hclk`` flops, so no chain mixes the two clocks. ``scan_out``
+is driven only once the chains are stitched by the flow.

@@ -52,13 +52,18 @@ registers are specified in the interface specification of this design.
    * - macro, first estimate
      - about 108,000 placed cells, 28,000 unique
    * - ``INSTR_DEPTH`` (package ``tcpa_pkg``)
-     - 16 planned, 12 to 24 accepted
-   * - **synthesized tile and top cell counts, final** ``INSTR_DEPTH``
-     - **set after the first synthesis**
+     - 18 (16 planned, 12 to 24 accepted)
+   * - tile, synthesized
+     - 15,943 cells without buffers (1,223 buffers), 249,135 um2,
+       2,565 flops
+   * - top without tiles, synthesized
+     - 16,168 cells without buffers (1,895 buffers), 263,081 um2,
+       3,041 flops
 
-``INSTR_DEPTH`` moves the tile size more than any other parameter. It is set
-once, after the first synthesis, to the value that brings the tile nearest
-16,000 cells, and it is never overridden at instantiation.
+``INSTR_DEPTH`` moves the tile size more than any other parameter. It was set
+to 18 at the first synthesis, because that depth brings the tile nearest
+16,000 cells without buffers, and it is never overridden at instantiation.
+The synthesized figures are taken before scan insertion.
 
 Data flow
 =========
@@ -113,6 +118,8 @@ a branch slot in one 32-bit instruction word.
      - 8 x 16 bits, flops
    * - input FIFOs (north, east, south, west)
      - 2 entries x 16 bits each
+   * - output stage ``O``
+     - one, 16 bits with a valid bit and the output number
    * - link registers (north, east, south, west)
      - 16 bits and a valid bit each
    * - accumulator ``acc``, narrowed accumulator ``accn``
@@ -780,17 +787,25 @@ the crossing's holding registers.
        ends with ERROR, and ``HSTATUS`` stays readable with bit 0 clear.
      - The array is stopped with every configuration register at its reset
        value, every half empty and the beat counter at 0. Core-register
-       accesses end with ERROR until ``HSTATUS[0]`` reads 1.
+       accesses end with ERROR until ``HSTATUS[0]`` reads 1, about three
+       ``clk`` and two ``hclk`` cycles after the core reset synchronizer
+       releases.
    * - ``hresetn``
      - The core keeps running and no configuration changes. No AHB transfer
        is accepted.
      - A request that reached the core before the reset has been carried out
-       at most once, with its own address and data. The first transfer after
-       release completes normally, with wait states until the crossing is
-       idle.
+       at most once, with its own address and data. The first transfer
+       taken after release completes normally, with wait states until the
+       crossing is idle.
 
 A handshake cut by either reset leaves both sides of the crossing idle once
 both are out of reset.
+
+The AHB reset synchronizer releases the slave at the second rising ``hclk``
+edge after ``hresetn`` rises, so the first address phase that the slave takes
+is sampled at the third rising edge. A transfer started earlier is not taken,
+and the master must not start one, as with any slave that synchronizes its
+reset.
 
 AHB crossing
 ============
@@ -825,16 +840,17 @@ The design is full scan. Shift runs at 25 MHz on every clock.
 * ``scan_mode`` holds the outputs of both reset synchronizers inactive, so
   shift and capture never reset a scan flop. The tile has no ``scan_mode``
   port because its reset arrives bypassed from the top.
-* Each tile has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has
-  eight (``scan_in[7:0]``, ``scan_out[7:0]``), and the twelve tile chains are
-  stitched through them. Every tile chain lies whole inside one top chain, and
-  the split is chosen at stitching so that the eight are of nearly equal
-  length.
+* Each tile has two chains (``scan_in[1:0]``, ``scan_out[1:0]``), stitched by
+  location. The flops are split at the median height, and the chains hold
+  1,276 and 1,275 flops.
+* The top has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to
+  5 each run through the two chains of one tile, from its ``scan_in[0]`` to
+  its ``scan_out[1]``, in the order l0, l1, l2, r0, r1, r2. Chain 6 holds the
+  top's own ``clk`` flops and chain 7 its ``hclk`` flops.
+* No chain mixes ``clk`` and ``hclk`` flops, so no lockup latch is needed
+  although the two trees are not balanced to each other.
 * No chain ends on the first stage of a synchronizer. That flop can go
   metastable in functional operation and would drive a ``scan_out`` pin.
-* A lockup latch, transparent while the upstream clock is low, is placed
-  where a chain passes between ``clk`` and ``hclk`` flops, because the two
-  trees are not balanced to each other.
 
 ``scan_out`` is tied to 0 in the RTL, and the chains are stitched by the flow
 after placement.
@@ -930,56 +946,75 @@ up the middle from the pin strip to the top tile row.
 Tile size
 ---------
 
-The first estimate is about 265,000 um2 of cells per tile with scan flops. At
-58% utilization this needs 456,900 um2 of core, which at 1.4:1 gives
-800 x 571 um. The tile routes on Metal1 to Metal4 only, with Metal1 rails and
-Metal4 straps, and the straps are its supply pins. The north and south edges
-carry 72 pins each, the west edge 36 and the east edge 88.
+The tile outline is sized by the flow from the synthesized netlist. Flops
+count at the area of their scan twins and every tie cell once per load,
+because scan replacement and tie repair come after the outline is fixed. The
+tile holds 265,465 um2 of cells with ties and 37,231 um2 of scan growth. At
+58% starting utilization and 1.4:1 on whole sites and rows this gives a core
+of 852.48 x 612.36 um (aspect 1.392, 58.0% utilization) and a die of
+862.08 x 619.92 um. The tile routes on Metal1 to Metal4 only, with Metal1
+rails and Metal4 straps, and the straps are its supply pins. The north and
+south edges carry 72 pins each, the west edge 36 and the east edge 88.
 
-Spine and foot
---------------
+Spine
+-----
 
-The spine carries the crossbar stages, the lane stages, the configuration bus,
-the run and status signals and the clock trunk. Its cross-section holds about
-360 north-south signals (ten 17-bit source buses with their ``ready`` wires,
-four result lanes, configuration and status), which need under 200 um on
-Metal2 and Metal4 at half track use. The spine is given 240 um, so the die is
-2 x 800 + 240 = 1,840 um wide.
+The spine carries the crossbar stages, the lane stages, the configuration
+bus, the run and status signals and the clock trunk. The tiles and SRAMs
+block Metal1 to Metal4 and Metal5 runs east to west, so every north-south net
+of the top runs in the spine. About 500 to 640 nets cross each tile row, and
+a spine of 150 um offers only about 330 vertical tracks, so the spine is
+300 um wide.
+
+Rows 20 um wide stand outside the outer edge of every tile and above tile
+row 2 for the tie cells that hold the array-edge link inputs. The core is
+2 x (862.08 + 20) + 300 = 2,064.16 um wide before rounding to whole sites,
+and the die is 2,083.68 um wide.
+
+SRAM foot
+---------
 
 An SRAM is 702.83 x 136.97 um with its pins on the bottom edge, and it blocks
 Metal1 to Metal4. The four input buffers stand under the left tile column and
-the four result buffers under the right one, each column against the spine.
-They form two pairs per column. In each pair the lower SRAM is placed R0
-(pins facing south) and the upper one MX (pins facing north), so the pair
-stands back to back and both pin edges face a logic channel. The channels hold
-the read-data registers, the write registers and the SRAM hold buffers. The
-pin strip serves as the channel under the lowest SRAM, a 60 um channel lies
-between the pairs, and another 60 um channel lies between the upper pair and
-tile row 0.
+the four result buffers under the right one, each flush with its outer core
+edge. They form two pairs per column. In each pair the lower SRAM is placed
+MX (pins facing north) and the upper one R0 (pins facing south), so both pin
+edges face the logic channel between them. The channel holds the read-data
+registers, the write registers and the SRAM hold buffers. The two pairs stand
+back to back, separated by their 5 um halos.
 
-.. list-table:: Die height, south to north (first estimate)
+Every net of a pair leaves its channel sideways, on Metal3 and Metal5,
+through the mouth on the spine side. A 60 um channel gives its mouth about
+170 tracks for about 160 nets, so the channels are 80 um. The result reader's
+beat multiplexer, which joins the read data of both result pairs, is placed
+west of the result column between the two channel mouths, so that no read
+data crosses an SRAM.
+
+The tile pitch is rounded down to whole 3.78 um rows so that every channel is
+the same, which leaves 18.9 um between stacked tiles (the limit is 30 um).
+
+.. list-table:: Die height, south to north
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Height (um)
-   * - pin strip (stream and AHB logic, lowest SRAM pins)
+   * - core margin
+     - 7.56
+   * - pin strip (stream and AHB logic)
      - 100
-   * - SRAM pair
-     - 273.94
-   * - channel
-     - 60
-   * - SRAM pair
-     - 273.94
-   * - channel
-     - 60
-   * - three tile rows with two channels of 30 um
-     - 1,773
+   * - SRAM foot (two pairs of 136.97 + 80 + 136.97, 10 apart)
+     - 717.88
+   * - channel under tile row 0
+     - 20
+   * - three tile rows with two channels of 18.9 um
+     - 1,897.56
+   * - tie rows above tile row 2
+     - 20
+   * - rounding to whole rows, core margin
+     - 7.74
    * - total
-     - about 2,541
-
-Plain channels between stacked tiles are 30 um at most. Metal5 runs east to
-west, so every north-south signal of the top runs in the spine.
+     - 2,770.74
 
 Pins
 ----
@@ -988,10 +1023,10 @@ Every top pin is on the south edge, west to east in the hub's order: the AHB
 group, the stream data interleaved by byte lane (``s_axis_tdata[7:0]``,
 ``m_axis_tdata[7:0]``, ``s_axis_tdata[15:8]`` and so on to
 ``m_axis_tdata[63:56]``), the stream handshakes, the clocks and resets, and
-the test ports, buses LSB first. The 242 pins leave a pitch of about 7.6 um.
-The written pin order is checked against this list bit for bit. The AHB slave
-therefore sits at the west end of the pin strip and the stream logic in its
-middle, below the spine.
+the test ports, buses LSB first. The 242 pins are spread over the middle four
+fifths of the edge, at a pitch of about 6.9 um. The written pin order is
+checked against this list bit for bit. The AHB slave therefore sits at the
+west end of the pin strip and the stream logic in its middle, below the spine.
 
 Clocks and timing budgets
 =========================
