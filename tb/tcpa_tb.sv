@@ -109,8 +109,12 @@ module tcpa_tb;
   always @(negedge clk)
     cycle <= cycle + 1;
 
+  bit failed = 1'b0;
+
+  // the calling process runs on to the end of the time step, so the pass line checks the flag
   task automatic fail(input string message);
     $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
+    failed = 1'b1;
     $finish;
   endtask
 
@@ -1299,13 +1303,16 @@ module tcpa_tb;
     program_word[pe][body + 5] = instruction(0, 0, 12, 0, 8 + output_register, 0, 0, 0, 3, body);
   endtask
 
-  // Every PE runs the program with its own loop, reading and writing links in all four directions
-  // and every output register over the six plans.
+  // Every PE runs the program with its own loop in at least four of the six plans, reading and writing
+  // links in all four directions and every output register.
+  logic [11:0] sweep_halted = '0;
+
   task automatic load_sweep(input int plan);
     int fifo [0:11];
     int output_register [0:11];
     logic [15:0] links [0:11];
     bit active [0:11];
+    bit reads [0:11];
     int reload0;
     int reload1;
     logic [31:0] select_low;
@@ -1325,8 +1332,10 @@ module tcpa_tb;
     for (int m = 0; m < 4; m++)
       sweep_length[m] = 0;
 
-    for (int pe = 0; pe < 12; pe++)
+    for (int pe = 0; pe < 12; pe++) begin
       active[pe] = 1'b1;
+      reads[pe] = 1'b1;
+    end
 
     // east and west: through PE1 and PE0 of every tile in turn, PE1 passing the result on to the spine
     if (plan % 3 == 0) begin
@@ -1341,6 +1350,23 @@ module tcpa_tb;
       sweep_length[0] = 12;
       selects(6, 0, 1, 2, 3, 4, 5, 6, 15, 15);
       set_lanes(0, 0, -1, -1);
+    end else if (plan == 5) begin
+      // Spine again, from r0 on. Each PE1 turns its spine input round through PE0, which only routes,
+      // and reads it back from its west FIFO. The input lane feeds r0 faster than its loop reads, so
+      // that west FIFO holds two words with its head in either entry.
+      for (int step = 0; step < 6; step++) begin
+        int t;
+        t = (step + 3) % 6;
+        fifo[2 * t + 1] = WEST;
+        links[2 * t + 1] = 16'(1 + output_register[2 * t + 1]) << 4 * EAST | 16'h6000;
+        fifo[2 * t] = EAST;
+        links[2 * t] = 16'h0060;
+        reads[2 * t] = 1'b0;
+        sweep_chain[0][step] = 2 * t + 1;
+      end
+      sweep_length[0] = 6;
+      selects(5, 0, 1, 6, 3, 4, 2, 6, 9, 15);
+      set_lanes(0, 0, 3, -1);
     end else if (plan % 3 == 2) begin
       // spine: the PE1s in a chain through the crossbar, writing their results to the spine link
       for (int t = 0; t < 6; t++) begin
@@ -1426,10 +1452,133 @@ module tcpa_tb;
       ahb_write(PE_MASK, 32'(1) << pe);
       for (int slot = instr_depth - 6; slot < instr_depth; slot++)
         ahb_write(CONFIG_WINDOW + 12'(4 * slot), program_word[pe][slot]);
-      ahb_write(PE_CTRL, 32'(active[pe] | sweep_shift[pe] << 8 | 1 << (16 + fifo[pe])));
+      ahb_write(PE_CTRL, 32'(active[pe] | sweep_shift[pe] << 8 | reads[pe] << (16 + fifo[pe])));
       ahb_write(LINK_SEL, {16'h0, links[pe]});
       ahb_write(CONFIG_WINDOW + 12'h0A8, 32'(reload0 | reload1 << 16));
     end
+
+    // routing-only PEs halt at once
+    sweep_halted = '0;
+    if (plan == 5) begin
+      ahb_write(PE_MASK, 32'h555);
+      ahb_write(CONFIG_WINDOW, HALT);
+      sweep_halted = 12'h555;
+    end
+  endtask
+
+  // Short programs whose halt bits count the words that crossed a link, since a PE that waits for one
+  // word more than arrives never halts. The PEs of a group share one program and link select.
+  logic [11:0] probe_mask [0:2];
+  logic [31:0] probe_program [0:2][0:3];
+  int probe_length [0:2];
+  logic [15:0] probe_links [0:2];
+  logic [3:0] probe_reads [0:2];
+
+  function automatic logic [31:0] probe_send(input int output_register);
+    return instruction(1, 0, 13, 5, 8 + output_register, 0, 0, 0, 0, 0);
+  endfunction
+
+  function automatic logic [31:0] probe_take(input int fifo, input int destination);
+    return instruction(0, 7, 8 + fifo, 0, destination, 0, 0, 0, 0, 0);
+  endfunction
+
+  // twenty idle cycles with loop0 on itself, for a reload of 19
+  function automatic logic [31:0] probe_idle;
+    return instruction(0, 0, 13, 13, 12, 0, 0, 0, 1, 0);
+  endfunction
+
+  task automatic probe_set(input int group, input logic [11:0] mask, input int length, input logic [31:0] word0,
+                           input logic [31:0] word1, input logic [31:0] word2, input logic [31:0] word3,
+                           input logic [15:0] links, input logic [3:0] reads);
+    probe_mask[group] = mask;
+    probe_program[group][0] = word0;
+    probe_program[group][1] = word1;
+    probe_program[group][2] = word2;
+    probe_program[group][3] = word3;
+    probe_length[group] = length;
+
+    // the last word jumps to itself
+    probe_program[group][length - 1][6:0] = {2'd3, 5'(length - 1)};
+    probe_links[group] = links;
+    probe_reads[group] = reads;
+  endtask
+
+  task automatic probe_round(input string what, input logic [11:0] expected);
+    logic [31:0] status;
+    ahb_write(CTRL, 32'h0);
+    for (int group = 0; group < 3; group++) begin
+      if (probe_mask[group] == '0)
+        continue;
+      ahb_write(PE_MASK, {20'h0, probe_mask[group]});
+      for (int slot = 0; slot < probe_length[group]; slot++)
+        ahb_write(CONFIG_WINDOW + 12'(4 * slot), probe_program[group][slot]);
+      ahb_write(PE_CTRL, 32'(1 | probe_reads[group] << 16));
+      ahb_write(LINK_SEL, {16'h0, probe_links[group]});
+      ahb_write(CONFIG_WINDOW + 12'h0A8, 32'd19);
+    end
+    ahb_write(CTRL, 32'h1);
+    clk_cycles(80);
+    ahb_read(STATUS, status);
+    if (status[27:16] !== expected)
+      fail($sformatf("%s: STATUS.halt %03h, expected %03h", what, status[27:16], expected));
+  endtask
+
+  task automatic test_probes;
+    logic [31:0] send;
+    logic [31:0] idle;
+    logic [31:0] take_east;
+    ahb_write(CTRL, 32'h0);
+    ahb_write(XBAR_SEL0, 32'hFFFF_FFFF);
+    ahb_write(XBAR_SEL1, 32'hFF);
+    send = probe_send(0);
+    idle = probe_idle();
+    take_east = probe_take(EAST, 12);
+    probe_mask[2] = '0;
+
+    // a word sent to the neighbour and turned back by its route-through
+    probe_set(0, 12'h555, 2, send, take_east, 0, 0, 16'h0010, 4'b0010);
+    probe_set(1, 12'hAAA, 1, HALT, 0, 0, 0, 16'h8000, 4'b0000);
+    probe_round("PE1 west FIFO routed back west", 12'hFFF);
+    probe_set(1, 12'hAAA, 2, send, probe_take(WEST, 12), 0, 0, 16'h1000, 4'b1000);
+    probe_set(0, 12'h555, 1, HALT, 0, 0, 0, 16'h0060, 4'b0000);
+    probe_round("PE0 east FIFO routed back east", 12'hFFF);
+
+    // PE0 reads the FIFO that it routes back long after its route-through took the word, so PE1 gets
+    // exactly one copy
+    probe_set(0, 12'h555, 2, idle, take_east, 0, 0, 16'h0060, 4'b0010);
+    probe_round("PE0 east FIFO routed back and read late", 12'hFFF);
+    probe_set(1, 12'hAAA, 3, send, probe_take(WEST, 12), probe_take(WEST, 12), 0, 16'h1000, 4'b1000);
+    probe_round("PE1 waiting for a second copy of a word routed back", 12'h555);
+
+    // A FIFO routed to a link that takes one word and no more (the array edge, or a FIFO without
+    // consumer), and read late by its PE. The route takes only the first word, so the head pops once
+    // and the PE can take two words but never a third.
+    probe_set(1, 12'hAAA, 3, send, send, send, 0, 16'h1000, 4'b0000);
+    for (int link = 0; link < 4; link++) begin
+      if (link == EAST)
+        continue;
+      probe_set(0, 12'h555, 3, idle, take_east, take_east, 0, 16'h6 << 4 * link, 4'b0010);
+      probe_round($sformatf("PE0 taking two words of its east FIFO, also routed to link %0d", link), 12'hFFF);
+      probe_set(0, 12'h555, 4, idle, take_east, take_east, take_east, 16'h6 << 4 * link, 4'b0010);
+      probe_round($sformatf("PE0 taking three words of its east FIFO, also routed to link %0d", link), 12'hAAA);
+    end
+
+    // the same for the north FIFO of row 0 and the outer edge, fed by row 1
+    probe_set(0, 12'h041, 4, idle, probe_take(NORTH, 12), probe_take(NORTH, 12), 0, 16'h5000, 4'b0001);
+    probe_set(1, 12'h104, 3, send, send, send, 0, 16'h0100, 4'b0000);
+    probe_set(2, 12'hEBA, 1, HALT, 0, 0, 0, 16'h0000, 4'b0000);
+    probe_round("row 0 PE0 taking two words of its north FIFO, also routed to the outer edge", 12'hFFF);
+    probe_set(0, 12'h041, 4, idle, probe_take(NORTH, 12), probe_take(NORTH, 12), probe_take(NORTH, 12),
+              16'h5000, 4'b0001);
+    probe_round("row 0 PE0 taking three words of its north FIFO, also routed to the outer edge", 12'hFBE);
+    probe_mask[2] = '0;
+
+    // A link that selects an output register loads from the output stage alone. The link toward the
+    // array edge or toward a FIFO without consumer takes the first word and the output stage the
+    // second, so every PE halts.
+    probe_set(0, 12'h555, 2, probe_send(3), probe_send(3), 0, 0, 16'h4040, 4'b0000);
+    probe_set(1, 12'hAAA, 2, probe_take(WEST, 11), probe_send(3), 0, 0, 16'h0400, 4'b1000);
+    probe_round("two writes to an output register held at the edge", 12'hFFF);
   endtask
 
   task automatic test_array;
@@ -1448,7 +1597,7 @@ module tcpa_tb;
       in_total = in_total + 256;
       wait_out_count(out_count + 256);
       clk_cycles(20);
-      ahb_check(STATUS, 32'h1, 32'h0FFF_0007);
+      ahb_check(STATUS, {4'h0, sweep_halted, 16'h0001}, 32'h0FFF_0007);
     end
     for (int m = 0; m < 4; m++)
       sweep_length[m] = 0;
@@ -1471,6 +1620,7 @@ module tcpa_tb;
     ahb_write(CTRL, 32'h1);
     clk_cycles(20);
     ahb_check(STATUS, 32'h0FFF_0001, 32'h0FFF_0007);
+    test_probes();
   endtask
 
   // resets
@@ -1961,7 +2111,8 @@ module tcpa_tb;
       run_case("framing", 2, 0, 1'b0);
     else
       fail($sformatf("unknown run \"%s\"; give +test=NAME", test_name));
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 
