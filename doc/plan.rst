@@ -1233,6 +1233,14 @@ streams with cases that the reference model writes into ``tests/cases/``.
        ``out_beats_per_cycle`` over a steady-state window
    * - crossbar
      - every source to every destination, with the three latencies
+   * - array
+     - all twelve PEs running programs that use every operation, every
+       instruction word and links in all four directions, and short probes
+       that count the words crossing route-throughs, shared FIFOs and
+       array-edge links
+   * - buffers
+     - address-generator patterns on all eight buffers, reads of half a
+       block and of every word twice, and a result lane left at none
    * - isa
      - every operation and operand class, narrowing, accumulator wrap,
        loops, halt, preload, bypass and the ``accn`` distance

@@ -1436,14 +1436,15 @@ module tcpa_tb;
     ahb_write(XBAR_SEL0, select_low);
     ahb_write(XBAR_SEL1, {24'h0, xbar_select[9], xbar_select[8]});
 
-    // setup words and preloads are shared, the loop differs by PE
+    // Setup words and preloads are shared, the loop differs by PE. The preloads go in first, so that an
+    // instruction write that also lands in a register spoils the results.
     ahb_write(PE_MASK, 32'hFFF);
+    for (int r = 0; r < 8; r++)
+      ahb_write(CONFIG_WINDOW + 12'h080 + 12'(4 * r), {16'h0, sweep_preload[r]});
     for (int slot = 0; slot < instr_depth - 6; slot++) begin
       setup_instruction(0, slot);
       ahb_write(CONFIG_WINDOW + 12'(4 * slot), program_word[0][slot]);
     end
-    for (int r = 0; r < 8; r++)
-      ahb_write(CONFIG_WINDOW + 12'h080 + 12'(4 * r), {16'h0, sweep_preload[r]});
     for (int pe = 0; pe < 12; pe++) begin
       reload0 = 2 + pe % 3;
       reload1 = 33 + pe;
@@ -1468,11 +1469,12 @@ module tcpa_tb;
 
   // Short programs whose halt bits count the words that crossed a link, since a PE that waits for one
   // word more than arrives never halts. The PEs of a group share one program and link select.
-  logic [11:0] probe_mask [0:2];
-  logic [31:0] probe_program [0:2][0:3];
-  int probe_length [0:2];
-  logic [15:0] probe_links [0:2];
-  logic [3:0] probe_reads [0:2];
+  logic [11:0] probe_mask [0:3];
+  logic [31:0] probe_program [0:3][0:3];
+  int probe_length [0:3];
+  logic [15:0] probe_links [0:3];
+  logic [3:0] probe_reads [0:3];
+  logic [31:0] probe_loop [0:3];
 
   function automatic logic [31:0] probe_send(input int output_register);
     return instruction(1, 0, 13, 5, 8 + output_register, 0, 0, 0, 0, 0);
@@ -1485,6 +1487,11 @@ module tcpa_tb;
   // twenty idle cycles with loop0 on itself, for a reload of 19
   function automatic logic [31:0] probe_idle;
     return instruction(0, 0, 13, 13, 12, 0, 0, 0, 1, 0);
+  endfunction
+
+  // word 0 repeated by loop0
+  function automatic logic [31:0] probe_repeat(input logic [31:0] word);
+    return {word[31:7], 2'd1, 5'd0};
   endfunction
 
   task automatic probe_set(input int group, input logic [11:0] mask, input int length, input logic [31:0] word0,
@@ -1501,12 +1508,12 @@ module tcpa_tb;
     probe_program[group][length - 1][6:0] = {2'd3, 5'(length - 1)};
     probe_links[group] = links;
     probe_reads[group] = reads;
+    probe_loop[group] = 32'd19;
   endtask
 
-  task automatic probe_round(input string what, input logic [11:0] expected);
-    logic [31:0] status;
+  task automatic probe_load;
     ahb_write(CTRL, 32'h0);
-    for (int group = 0; group < 3; group++) begin
+    for (int group = 0; group < 4; group++) begin
       if (probe_mask[group] == '0)
         continue;
       ahb_write(PE_MASK, {20'h0, probe_mask[group]});
@@ -1514,13 +1521,46 @@ module tcpa_tb;
         ahb_write(CONFIG_WINDOW + 12'(4 * slot), probe_program[group][slot]);
       ahb_write(PE_CTRL, 32'(1 | probe_reads[group] << 16));
       ahb_write(LINK_SEL, {16'h0, probe_links[group]});
-      ahb_write(CONFIG_WINDOW + 12'h0A8, 32'd19);
+      ahb_write(CONFIG_WINDOW + 12'h0A8, probe_loop[group]);
     end
-    ahb_write(CTRL, 32'h1);
-    clk_cycles(80);
+  endtask
+
+  task automatic probe_check(input string what, input logic [11:0] expected);
+    logic [31:0] status;
     ahb_read(STATUS, status);
     if (status[27:16] !== expected)
       fail($sformatf("%s: STATUS.halt %03h, expected %03h", what, status[27:16], expected));
+  endtask
+
+  task automatic probe_round(input string what, input logic [11:0] expected);
+    probe_load();
+    ahb_write(CTRL, 32'h1);
+    clk_cycles(80);
+    probe_check(what, expected);
+  endtask
+
+  // Two PEs of one tile that run the same program on mirrored traffic halt in the same cycle. The
+  // array is stopped after a growing delay, which freezes every PE, until all have halted, and the
+  // halt bits of each tile must agree at every stop.
+  task automatic probe_race(input string what, input int step);
+    logic [31:0] status;
+    int delay;
+    delay = 0;
+    forever begin
+      ahb_write(CTRL, 32'h1);
+      clk_cycles(delay);
+      ahb_write(CTRL, 32'h0);
+      ahb_read(STATUS, status);
+      for (int t = 0; t < 6; t++)
+        if (status[16 + 2 * t] !== status[17 + 2 * t])
+          fail($sformatf("%s: STATUS.halt %03h after a stop at %0d cycles, the PEs of tile %0d differ",
+                         what, status[27:16], delay, t));
+      if (status[27:16] === 12'hFFF)
+        return;
+      if (delay > 200)
+        fail($sformatf("%s: STATUS.halt still %03h after %0d cycles", what, status[27:16], delay));
+      delay = delay + step;
+    end
   endtask
 
   task automatic test_probes;
@@ -1534,6 +1574,7 @@ module tcpa_tb;
     idle = probe_idle();
     take_east = probe_take(EAST, 12);
     probe_mask[2] = '0;
+    probe_mask[3] = '0;
 
     // a word sent to the neighbour and turned back by its route-through
     probe_set(0, 12'h555, 2, send, take_east, 0, 0, 16'h0010, 4'b0010);
@@ -1579,6 +1620,69 @@ module tcpa_tb;
     probe_set(0, 12'h555, 2, probe_send(3), probe_send(3), 0, 0, 16'h4040, 4'b0000);
     probe_set(1, 12'hAAA, 2, probe_take(WEST, 11), probe_send(3), 0, 0, 16'h0400, 4'b1000);
     probe_round("two writes to an output register held at the edge", 12'hFFF);
+
+    // The middle row's PE1s write o2 to their north and south links, and every PE0 waits on its west
+    // FIFO, which the array edge never feeds.
+    probe_set(0, 12'h555, 1, probe_take(WEST, 12), 0, 0, 0, 16'h0000, 4'b1000);
+    probe_set(1, 12'h208, 2, probe_send(2), probe_send(2), 0, 0, 16'h0303, 4'b0000);
+    probe_set(2, 12'h820, 2, probe_take(SOUTH, 12), probe_take(SOUTH, 12), 0, 0, 16'h0000, 4'b0100);
+    probe_set(3, 12'h082, 2, probe_take(NORTH, 12), probe_take(NORTH, 12), 0, 0, 16'h0000, 4'b0001);
+    probe_round("PE1 o2 to the north and south links, PE0 reading the outer edge", 12'hAAA);
+
+    // middle row PE1 routing its south FIFO north
+    probe_set(1, 12'h082, 2, send, send, 0, 0, 16'h0001, 4'b0000);
+    probe_set(2, 12'h208, 1, HALT, 0, 0, 0, 16'h0007, 4'b0000);
+    probe_set(3, 12'h820, 2, probe_take(SOUTH, 12), probe_take(SOUTH, 12), 0, 0, 16'h0000, 4'b0100);
+    probe_round("PE1 south FIFO routed north", 12'hAAA);
+
+    // A FIFO that PE1 reads and also routes to a link that stops after a few words, so the PE gets
+    // only a few more than the route and none of the 21 programs ends. Spine pairs in the crossbar
+    // loop a route back into the east FIFO of the sending PE1, which has no consumer.
+    ahb_write(CTRL, 32'h0);
+    ahb_write(XBAR_SEL0, 32'hFF45_2301);
+    probe_set(0, 12'h555, 1, HALT, 0, 0, 0, 16'h0000, 4'b0000);
+    probe_set(1, 12'h888, 2, probe_repeat(send), send, 0, 0, 16'h0010, 4'b0000);
+    probe_set(2, 12'h222, 2, probe_repeat(take_east), take_east, 0, 0, 16'h0060, 4'b0010);
+    probe_mask[3] = '0;
+    probe_round("PE1 east FIFO read and routed back to the spine", 12'h555);
+    ahb_write(CTRL, 32'h0);
+    ahb_write(XBAR_SEL0, 32'hFFFF_FFFF);
+
+    // the same for a row 0 PE1 north FIFO routed west into PE0
+    probe_set(0, 12'hD75, 1, HALT, 0, 0, 0, 16'h0000, 4'b0000);
+    probe_set(1, 12'h208, 2, probe_repeat(send), send, 0, 0, 16'h0100, 4'b0000);
+    probe_set(2, 12'h082, 2, probe_repeat(probe_take(NORTH, 12)), probe_take(NORTH, 12), 0, 0, 16'h5000,
+              4'b0001);
+    probe_round("row 0 PE1 north FIFO read and routed west", 12'hD75);
+
+    // loop0 run twice under loop1, so its second pass starts from the reload value
+    probe_set(0, 12'hFFF, 3, idle, instruction(0, 0, 13, 13, 12, 0, 0, 0, 2, 0), HALT, 0, 16'h0000, 4'b0000);
+    probe_mask[1] = '0;
+    probe_mask[2] = '0;
+    probe_loop[0] = 32'h0001_0200;
+    probe_load();
+    ahb_write(CTRL, 32'h1);
+    clk_cycles(750);
+    probe_check("two passes of a 513-cycle loop0, early", 12'h000);
+    clk_cycles(500);
+    probe_check("two passes of a 513-cycle loop0", 12'hFFF);
+
+    // Halt timing: an idle loop one cycle longer in each tile, so that the six halts cover
+    // consecutive cycles.
+    probe_set(0, 12'hFFF, 2, idle, HALT, 0, 0, 16'h0000, 4'b0000);
+    probe_load();
+    for (int t = 0; t < 6; t++) begin
+      ahb_write(PE_MASK, 32'(3) << 2 * t);
+      ahb_write(CONFIG_WINDOW + 12'h0A8, 32'(8 + t));
+    end
+    probe_race("idle loop then halt", 2);
+
+    // north FIFO read back to back, fed by the row above
+    probe_set(0, 12'h0C3, 2, probe_repeat(probe_take(NORTH, 12)), HALT, 0, 0, 16'h0000, 4'b0001);
+    probe_set(1, 12'h30C, 2, probe_repeat(send), HALT, 0, 0, 16'h0100, 4'b0000);
+    probe_set(2, 12'hC30, 1, HALT, 0, 0, 0, 16'h0000, 4'b0000);
+    probe_load();
+    probe_race("north FIFO read at full rate", 4);
   endtask
 
   task automatic test_array;
