@@ -8,7 +8,7 @@ PYTHON ?= python3
 .PHONY: ci test model cases check-cases signoff-function
 
 # the test command named in the README
-test ci: check-cases signoff-function tile-global-place signoff-early check-floorplan
+test ci: check-cases signoff-function tile-place signoff-early check-floorplan check-pin-order
 
 # reference model and cases
 cases:

@@ -319,5 +319,47 @@ if {$level eq "tcpa_tile"} {
   }
 }
 
+# supplies: every supply pin on a supply net, and each grid in one piece
+set open_supply {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supply [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+report supply_connected [expr {![llength $open_supply]}] "[llength $open_supply] open supply pins [lrange $open_supply 0 4]"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set grid_ok [expr {![catch {check_power_grid -net $name} message]}]
+  report grid_$name $grid_ok [expr {$grid_ok ? "one piece, every supply pin reached" : [lindex [split $message "\n"] 0]}]
+}
+
+# macros: placed and fixed inside the core, none overlapping another
+set core [$block getCoreArea]
+set macros {}
+set illegal {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal [$inst getName]
+  }
+  foreach other $macros {
+    set area [$other getBBox]
+    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName]/[$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+report macros_legal [expr {![llength $illegal]}] "[llength $macros] macros, [llength $illegal] outside the core, unfixed or overlapping [lrange $illegal 0 4]"
+
 puts [expr {$failures ? "floorplan check FAILED, $failures items" : "floorplan check passed"}]
 exit [expr {$failures ? 1 : 0}]

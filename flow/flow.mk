@@ -36,7 +36,7 @@ TILE_SDC := $(FLOW_ROOT)/constraints/tcpa_tile.flow.sdc $(FLOW_ROOT)/constraints
 TILE_CONFIG := $(FLOW_ROOT)/flow/tcpa_tile/config.mk
 TILE_FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,core_size.tcl tile_pins.tcl scan_replace.tcl \
   tracks.tcl fastroute.tcl tile_pdn.tcl)
-TILE_PLACE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,scan_stitch.tcl scan_chain.tcl)
+TILE_PLACE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,scan_stitch.tcl scan_chain.tcl connect_supplies.tcl)
 
 $(eval $(call content_stamp,$(TILE)/stamps/synth,$(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG)))
 $(eval $(call content_stamp,$(TILE)/stamps/floorplan,$(TILE_FLOORPLAN_SCRIPTS) $(TILE_CONFIG)))
@@ -82,13 +82,16 @@ TILE_VIEWS := $(FLOW_BUILD)/tcpa_tile_views
 TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/3_place.odb
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
+# database, folder, whether the database has its clock tree
+tile_views = mkdir -p $(2); \
+for corner in slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast; do \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_VIEW_DB=$(1) TCPA_VIEW_DIR=$(2) TCPA_VIEW_TREE=$(3) \
+  TCPA_VIEW_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_$${corner%%:*}.lib TCPA_VIEW_CORNER=$${corner\#\#*:} \
+  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/lib/tile_views.tcl > $(2)/$${corner\#\#*:}.log 2>&1 || exit 1; \
+done
+
 $(TILE_VIEWS)/views.done: $(TILE)/place.done $(FLOW_ROOT)/flow/lib/tile_views.tcl
-	mkdir -p $(TILE_VIEWS)
-	for corner in slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast; do \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_VIEW_DB=$(TILE_VIEW_SOURCE) TCPA_VIEW_DIR=$(TILE_VIEWS) \
-	  TCPA_VIEW_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_$${corner%%:*}.lib TCPA_VIEW_CORNER=$${corner##*:} \
-	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/lib/tile_views.tcl > $(TILE_VIEWS)/$${corner##*:}.log 2>&1 || exit 1; \
-	done
+	$(call tile_views,$(TILE_VIEW_SOURCE),$(TILE_VIEWS),0)
 	touch $@
 
 .PHONY: tile-views
@@ -102,7 +105,7 @@ TOP_SDC := $(FLOW_ROOT)/constraints/tcpa_top.flow.sdc $(FLOW_ROOT)/constraints/t
 TOP_CONFIG := $(FLOW_ROOT)/flow/tcpa_top/config.mk
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_size.tcl top_pins.tcl top_floorplan.tcl \
   top_macros.tcl scan_replace.tcl tracks.tcl fastroute.tcl top_pdn.tcl)
-TOP_PLACE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_beat_mux.tcl top_scan_stitch.tcl scan_chain.tcl)
+TOP_PLACE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_beat_mux.tcl top_scan_stitch.tcl scan_chain.tcl connect_supplies.tcl)
 
 $(eval $(call content_stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG)))
 $(eval $(call content_stamp,$(TOP)/stamps/floorplan,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_CONFIG)))
@@ -169,10 +172,15 @@ top-check: $(TOP)/place.done
 	TCPA_LEVEL=tcpa_top TCPA_PLACED=$(TOP_RESULTS)/3_place.odb TCPA_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb \
 	TCPA_CONFIG=$(TOP_CONFIG) $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/check_floorplan.tcl
 
-# CI holds the tile to its targets after global placement, where its chains are already stitched
-check-floorplan: $(TILE)/global_place.done
-	TCPA_LEVEL=tcpa_tile TCPA_PLACED=$(TILE_RESULTS)/3_3_place_gp.odb TCPA_FLOORPLAN=$(TILE_RESULTS)/2_floorplan.odb \
+# CI holds the tile to its targets after detailed placement, where every cell is on a row and its supplies
+check-floorplan: $(TILE)/place.done
+	TCPA_LEVEL=tcpa_tile TCPA_PLACED=$(TILE_RESULTS)/3_place.odb TCPA_FLOORPLAN=$(TILE_RESULTS)/2_floorplan.odb \
 	TCPA_CONFIG=$(TILE_CONFIG) $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/check_floorplan.tcl
+
+# the top's written pin order against the hub's order, on the floorplan where the pins are placed
+.PHONY: check-pin-order
+check-pin-order: $(TOP)/floorplan.done
+	TCPA_PLACED=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/check_pin_order.tcl
 
 # slow-corner timing after global and detailed placement, in the functional mode
 .PHONY: tile-timing
@@ -191,6 +199,63 @@ $(TILE)/place_repair.done: $(TILE)/place.done
 
 .PHONY: tile-place-repair
 tile-place-repair: $(TILE)/place_repair.done
+
+# tile clock tree, routing and finishing
+# Each stage reads the database of the one before in the tile's own folder. Timing is reported one
+# corner a session, in the functional mode, from the stage's own database.
+TILE_CTS_SCRIPTS := $(FLOW_ROOT)/flow/lib/post_cts.tcl
+TILE_ROUTE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,tile_global_route.tcl global_route_layers.tcl)
+TILE_CORNERS := slow_1p08V_125C:slow fast_1p32V_m40C:fast
+
+$(eval $(call content_stamp,$(TILE)/stamps/cts,$(TILE_CTS_SCRIPTS) $(TILE_SDC) $(TILE_CONFIG)))
+$(eval $(call content_stamp,$(TILE)/stamps/route,$(TILE_ROUTE_SCRIPTS) $(TILE_CONFIG)))
+
+# database, parasitics, report name
+tile_stage_timing = for corner in $(TILE_CORNERS); do \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_$${corner%%:*}.lib \
+  TCPA_DB=$(TILE_RESULTS)/$(1) TCPA_PARASITICS=$(2) TCPA_SDC=$(FLOW_ROOT)/constraints/tcpa_tile.func.sdc \
+  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/stage_timing.tcl > $(TILE)/reports/$(3)_$${corner\#\#*:}.txt || exit 1; \
+  grep -E '^(setup|hold|clock arrival|port registers)' $(TILE)/reports/$(3)_$${corner\#\#*:}.txt | sed "s/^/$(3) $${corner\#\#*:}: /"; \
+done
+
+$(TILE)/cts.done: $(TILE)/place.done $(TILE)/stamps/cts
+	$(call orfs,tcpa_tile,do-4_1_cts do-4_cts)
+	$(call tile_stage_timing,4_cts.odb,placement,4_cts_timing)
+	touch $@
+
+$(TILE)/global_route.done: $(TILE)/cts.done $(TILE)/stamps/route
+	$(call orfs,tcpa_tile,do-5_1_grt)
+	$(call tile_stage_timing,5_1_grt.odb,global_route,5_1_grt_timing)
+	grep -A8 'Final congestion report' $(TILE)/logs/5_1_grt.log | tail -n 2
+	touch $@
+
+$(TILE)/route.done: $(TILE)/global_route.done
+	$(call orfs,tcpa_tile,do-5_2_route)
+	$(call tile_stage_timing,5_2_route.odb,extracted,5_2_route_timing)
+	touch $@
+
+# Fill is of plain fill cells only, since the kit's decap cells break its Metal1 rules after routing.
+$(TILE)/final.done: $(TILE)/route.done
+	$(call orfs,tcpa_tile,do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs,tcpa_tile,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call orfs,tcpa_tile,do-gds)
+	touch $@
+
+.PHONY: tile-cts tile-global-route tile-route tile-final
+tile-cts: $(TILE)/cts.done
+tile-global-route: $(TILE)/global_route.done
+tile-route: $(TILE)/route.done
+tile-final: $(TILE)/final.done
+
+# tile views after the clock tree, for the top to balance its own tree against
+TILE_TREE_VIEWS := $(FLOW_BUILD)/tcpa_tile_views_cts
+
+$(TILE_TREE_VIEWS)/views.done: $(TILE)/cts.done $(FLOW_ROOT)/flow/lib/tile_views.tcl
+	$(call tile_views,$(TILE_RESULTS)/4_cts.odb,$(TILE_TREE_VIEWS),1)
+	touch $@
+
+.PHONY: tile-views-cts
+tile-views-cts: $(TILE_TREE_VIEWS)/views.done
 
 # early sign-off on what CI builds: the tile after global placement, and the top's netlist with the
 # tile as a black box, so that neither waits for the tile's views

@@ -77,6 +77,27 @@ The records:
 - :doc:`workload_priming`: why the PE gained an output register
 - :doc:`rtl_timing_fixes`: RTL changes made for timing
 - :doc:`top_floorplan`: tie rows, spine width and SRAM channels at the top
+- :doc:`tile_route`: the tile's clock tree and detailed routing
 
-Not run yet at either level: clock tree, detailed routing, extraction, fast
-corner, shift mode timing, IR drop, DRC and LVS.
+Not run yet at the top: clock tree and routing. Not run at either level:
+a whole ``signoff run``, shift mode timing, IR drop, DRC and LVS.
+
+Floorplan check and open supplies
+---------------------------------
+
+The CI check script (``flow/check_floorplan.tcl``) gained three items:
+every supply pin on a supply net, each supply grid in one piece
+(``check_power_grid``) and every macro fixed inside the core without overlap.
+On release 1's placed databases the first item failed at both levels (4,440
+open supply pins in the tile, 6,112 at the top): the buffers that placement and
+repair add get no supply connection in the flow until its final report. A
+``global_connect`` after detailed placement (``flow/lib/connect_supplies.tcl``)
+clears it, and CI now checks the tile after detailed placement, where every
+cell stands on a row. The failing and passing runs, from the repository root::
+
+    TCPA_LEVEL=tcpa_tile TCPA_PLACED=<release 1>/tcpa_tile/results/3_place.odb \
+    TCPA_FLOORPLAN=<release 1>/tcpa_tile/results/2_floorplan.odb \
+    TCPA_CONFIG=flow/tcpa_tile/config.mk openroad -no_init -exit flow/check_floorplan.tcl
+
+gave ``FAIL supply_connected 4440 open supply pins`` on the database as built
+and ``PASS supply_connected 0 open supply pins`` after ``global_connect``.

@@ -38,17 +38,26 @@ export PDN_TCL = $(TCPA_FLOW)/lib/tile_pdn.tcl
 # placement
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TCPA_FLOW)/lib/connect_supplies.tcl
 export TCPA_SCAN_CHAINS = 2
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree builder takes the largest buffer of its list, so the tree is of sg13g2_buf_8, and it gets
+# no spacing rule. With the kit's sg13g2_buf_16 the tree took 9 points of utilization, and the
+# double spacing on the root net below every clock gate left Metal2 spacing errors beside the
+# register files that detailed routing could not clear. Clusters of 8 keep the leaves within the
+# Liberty's fanout limit.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -apply_ndr none \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCPA_FLOW)/lib/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired to 0.1 ns, since extraction after routing takes about 60 ps from the fast corner's
+# hold slack at global route. With 0.05 a scan path into the ungated configuration registers missed.
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(TCPA_FLOW)/lib/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TCPA_FLOW)/lib/tile_global_route.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

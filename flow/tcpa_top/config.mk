@@ -65,6 +65,7 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_beat_mux.tcl
 export PRE_RESIZE_TCL = $(TCPA_FLOW)/lib/top_beat_mux.tcl
 export POST_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TCPA_FLOW)/lib/connect_supplies.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

@@ -16,8 +16,9 @@ clock loads the PEs and sets the crossbar. The specification is
 ## Status
 
 The design is **not signed off**. RTL, reference model, testbench, constraints
-and the flow through placement and the top's global route exist at both levels.
-The clock trees, detailed routing, GDS, the hand-off views and a whole
+and the flow through placement and the top's global route exist at both levels,
+and the tile has been taken through its clock tree and detailed routing to a
+first GDS. The top's clock tree and routing, the hand-off views and a whole
 `signoff run` have not been done. Layout figures are estimates with ideal clocks
 and placement parasitics (see [runs/README.rst](runs/README.rst)).
 
@@ -33,15 +34,19 @@ and placement parasitics (see [runs/README.rst](runs/README.rst)).
 | tile setup, placed | within 5% of 7.407 ns (WNS no worse than -0.37 ns) | -0.027 ns, +0.080 ns after placement repair | 3ddc32c, release 1 |
 | top setup, placed | within 5% of 7.407 ns | +0.599 ns after placement repair | 3ddc32c, release 1 |
 | top global route | no overflow | 0 | 3ddc32c, release 1 |
+| pin order | the hub's order bit for bit, south edge | 242 pins in order | flow/check_pin_order.tcl in CI |
+| tile routing | no router violation | 0, GDS written (trial, not yet a make run) | [runs/tile_route.rst](runs/tile_route.rst) |
 | channels between stacked tiles | at most 30 um | 18.9 um | 3ddc32c, release 1 |
-| coverage | 90% of lines and branches | checked by signoff, passed | 5bb121c |
-| mutants | 26 of 30, 14 of 20 in control logic | top: passed; tile: 24 of 30 | 5bb121c |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | 9f019ab, signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | 9f019ab, signoff mutants |
 
-Closed: the function checks on the top (`lock`, `design`, `bench`, `coverage`,
-`mutants`), `lock`, `design`, `bench` and `coverage` on the tile, `--early` on
-both levels, placed timing within the 5% target at both levels, and the top's
-global route. Open: the tile's mutant score (listed in `signoff/pending`), and
-everything after placement.
+Closed: the function checks `lock`, `design`, `bench`, `coverage` and
+`mutants` at both levels, `--early` on both levels, placed timing within the 5%
+target at both levels, and the top's global route. Open: everything after
+placement, which a whole `signoff run` judges (clock trees, routing, GDS,
+extraction, the fast corner, shift mode, power, IR drop, DRC and LVS), and the
+project's own scripts that stand beside it (scan shift simulation, four-state
+simulation, flat timing, skew, IR split and electromigration).
 
 ## Running
 
@@ -49,7 +54,8 @@ The test command is `make test`; CI runs `.ci/run`, which calls it. It checks
 that the committed cases equal a fresh generation by the reference model, runs
 `signoff run --only lock,design,bench,mutants` on both levels, takes the tile
 through global placement, runs `signoff run --early` on the placed tile and on
-the top's netlist, and holds the placed tile to its floorplan and scan targets.
+the top's netlist, holds the placed tile to its floorplan and scan targets, and
+checks the top's written pin order against the hub's order.
 `make tile-place-repair top-place-route pictures` builds both levels through
 placement and the top's global route. `make model` runs the Murphi protocol
 models.
