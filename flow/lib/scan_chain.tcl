@@ -1,4 +1,4 @@
-# scan chain helpers for the tile and the top
+# scan chain procedures for the tile and the top
 # A chain is a list of links, each a pair of instance pins: where the chain enters and where it
 # leaves. A flop is {SCD Q}, a tile's own chain j is {scan_in[j] scan_out[j]}.
 
