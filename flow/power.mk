@@ -1,0 +1,62 @@
+# electromigration and the IR-drop split over both levels, from the sign-off output folders
+PYTHON ?= python3
+SIGNOFF_OUT ?= build/signoff
+TILE_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/tcpa_tile
+TOP_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/tcpa_top
+POWER_BUILD := build/power
+TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+SUPPLY_NETS ?= VDD,VSS
+
+EM_CHECK = $(PYTHON) flow/power/em_check.py --lef $(TECH_LEF) --nets $(SUPPLY_NETS)
+IR_SPLIT = $(PYTHON) flow/power/ir_split.py --rails $(SUPPLY_NETS)
+
+# A bad input passes this step only when the check fails on it and prints the expected reason, so
+# that a check which stopped working cannot pass the target.
+# $(1) log name, $(2) command, $(3) text of the failure
+define expect_failure
+	@if $(2) > $(POWER_BUILD)/$(1).log 2>&1; then cat $(POWER_BUILD)/$(1).log; echo "$(1): bad input passed"; exit 1; fi
+	@grep -q -- '$(3)' $(POWER_BUILD)/$(1).log || { cat $(POWER_BUILD)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
+	@echo "$(1): caught, $(3)"
+endef
+
+.PHONY: em-check ir-split
+
+# bad inputs: the committed case with one segment over its limit, and copies of its clean part
+# with an unreadable row, an empty file, a missing file and a layer without a limit
+EM_CASE := tests/cases/em_over_limit
+EM_SCRATCH := $(POWER_BUILD)/em_cases
+NO_LIMIT_LEF := $(EM_SCRATCH)/no_metal4_limit.lef
+
+em-check:
+	rm -rf $(EM_SCRATCH)
+	mkdir -p $(EM_SCRATCH)
+	cp -r $(EM_CASE) $(EM_SCRATCH)/clean
+	sed -i 's/,6\.000e-04$$/,3.000e-04/' $(EM_SCRATCH)/clean/ir/VDD.current.csv
+	$(EM_CHECK) $(EM_SCRATCH)/clean > $(POWER_BUILD)/em_clean.log || { cat $(POWER_BUILD)/em_clean.log; exit 1; }
+	$(call expect_failure,em_over_limit,$(EM_CHECK) $(EM_CASE),above its limit)
+	cp -r $(EM_SCRATCH)/clean $(EM_SCRATCH)/unread
+	echo 'Metal1,22.0000,2.5200,Metal1,30.0000' >> $(EM_SCRATCH)/unread/ir/VSS.current.csv
+	$(call expect_failure,em_unread,$(EM_CHECK) $(EM_SCRATCH)/unread,rows not parsed)
+	cp -r $(EM_SCRATCH)/clean $(EM_SCRATCH)/empty
+	: > $(EM_SCRATCH)/empty/ir/VSS.current.csv
+	$(call expect_failure,em_empty,$(EM_CHECK) $(EM_SCRATCH)/empty,VSS.current.csv: empty)
+	cp -r $(EM_SCRATCH)/clean $(EM_SCRATCH)/missing
+	rm $(EM_SCRATCH)/missing/ir/VSS.current.csv
+	$(call expect_failure,em_missing,$(EM_CHECK) $(EM_SCRATCH)/missing,VSS.current.csv: No such file)
+	sed '/^LAYER Metal4/,/^END Metal4/{/DCCURRENTDENSITY/d}' $(TECH_LEF) > $(NO_LIMIT_LEF)
+	$(call expect_failure,em_no_limit,$(EM_CHECK) --lef $(NO_LIMIT_LEF) $(EM_SCRATCH)/clean,Metal4: no DCCURRENTDENSITY)
+	$(EM_CHECK) $(TILE_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT)
+
+# bad inputs: the committed top report with one rail over its share, a budget below the sum of
+# the clean pair, a rail that neither level reports, a missing report and a report of the wrong level
+IR_CASES := tests/cases/ir_split
+
+ir-split:
+	mkdir -p $(POWER_BUILD)
+	$(IR_SPLIT) --tile $(IR_CASES)/tile.json --top $(IR_CASES)/top.json > $(POWER_BUILD)/ir_clean.log || { cat $(POWER_BUILD)/ir_clean.log; exit 1; }
+	$(call expect_failure,ir_over_share,$(IR_SPLIT) --tile $(IR_CASES)/tile.json --top $(IR_CASES)/top_over_share.json,over its share)
+	$(call expect_failure,ir_over_budget,$(IR_SPLIT) --budget 1.9 --tile $(IR_CASES)/tile.json --top $(IR_CASES)/top.json,over the budget)
+	$(call expect_failure,ir_no_rail,$(IR_SPLIT) --rails VDDX --tile $(IR_CASES)/tile.json --top $(IR_CASES)/top.json,VDDX: no drop figure)
+	$(call expect_failure,ir_no_report,$(IR_SPLIT) --tile $(IR_CASES)/tile.json --top $(POWER_BUILD)/absent.json,No such file)
+	$(call expect_failure,ir_wrong_level,$(IR_SPLIT) --tile $(IR_CASES)/tile.json --top $(IR_CASES)/tile.json,not of tcpa_top)
+	$(IR_SPLIT) --tile $(TILE_SIGNOFF_OUT)/report.json --top $(TOP_SIGNOFF_OUT)/report.json
