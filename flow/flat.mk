@@ -1,0 +1,129 @@
+# flat timing of the top with its six tiles, and clock arrival over both levels, outside CI
+FLAT_BUILD := build/flat
+FLAT_JOBS ?= 3
+STA ?= sta
+OPENROAD ?= openroad
+PYTHON ?= python3
+FLAT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLAT_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Development runs take the routed trial tile and a netlist of the placed top, without the top's
+# parasitics or clock tree, and their verdict is never a pass.
+FLAT_DEVELOPMENT ?= 0
+ifeq ($(FLAT_DEVELOPMENT),1)
+FLAT_DEVELOPMENT_DB ?= build/flow/scratch_top_old/3_7_place_route.odb
+FLAT_TILE_NETLIST ?= build/flow/tcpa_tile_hold/results/6_final.v
+FLAT_TILE_FLOW_SPEF ?= build/flow/tcpa_tile_hold/results/6_final.spef
+FLAT_TOP_NETLIST ?= $(FLAT_BUILD)/development/tcpa_top.v
+FLAT_TOP_FLOW_SPEF :=
+endif
+
+# netlists and parasitics
+# Sign-off's own extraction of a corner is taken where it exists, else the flow's nominal one.
+# The netlists are sign-off's own, written from the final databases with the antenna diodes that
+# the flow's 6_final.v leaves out, so that they match its parasitics.
+FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/tcpa_tile/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/tcpa_top/layout/final.v
+FLAT_TILE_FLOW_SPEF ?= build/flow/tcpa_tile/results/6_final.spef
+FLAT_TOP_FLOW_SPEF ?= build/flow/tcpa_top/results/6_final.spef
+SIGNOFF_OUT ?= build/signoff
+FLAT_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/tcpa_tile
+FLAT_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/tcpa_top
+
+flat_spef = $(or $(wildcard $(1)/parasitics/$(2)*.spef),$(3))
+FLAT_TILE_SPEF_slow = $(call flat_spef,$(FLAT_TILE_SIGNOFF),slow,$(FLAT_TILE_FLOW_SPEF))
+FLAT_TILE_SPEF_fast = $(call flat_spef,$(FLAT_TILE_SIGNOFF),fast,$(FLAT_TILE_FLOW_SPEF))
+ifeq ($(FLAT_DEVELOPMENT),1)
+FLAT_TOP_SPEF_slow :=
+FLAT_TOP_SPEF_fast :=
+else
+FLAT_TOP_SPEF_slow = $(call flat_spef,$(FLAT_TOP_SIGNOFF),slow,$(FLAT_TOP_FLOW_SPEF))
+FLAT_TOP_SPEF_fast = $(call flat_spef,$(FLAT_TOP_SIGNOFF),fast,$(FLAT_TOP_FLOW_SPEF))
+endif
+
+# corners: Liberty and the checks judged there
+FLAT_STDCELL_slow := $(FLAT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLAT_STDCELL_fast := $(FLAT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FLAT_SRAM_slow := $(FLAT_KIT)/sg13g2_sram/lib/$(FLAT_SRAM)_slow_1p08V_125C.lib
+FLAT_SRAM_fast := $(FLAT_KIT)/sg13g2_sram/lib/$(FLAT_SRAM)_fast_1p32V_m55C.lib
+FLAT_SIDES_slow := max min
+FLAT_SIDES_fast := min
+
+# bad inputs: every period cut by a fifth, one tile's clock half a nanosecond late by its wires, and
+# another's by a latency on its clock pin
+FLAT_SHORT_PERIOD ?= 0.8
+FLAT_LATE_TILE ?= u_tile_l1
+FLAT_IDEAL_TILE ?= u_tile_r2
+FLAT_LATE_NS ?= 0.5
+
+# settings stamp, rewritten only when a setting changes
+FLAT_SETTINGS := $(FLAT_DEVELOPMENT) $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_TILE_SPEF_slow) \
+  $(FLAT_TILE_SPEF_fast) $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast) $(FLAT_SHORT_PERIOD) $(FLAT_LATE_TILE) \
+  $(FLAT_IDEAL_TILE) $(FLAT_LATE_NS)
+
+.PHONY: flat-settings
+$(FLAT_BUILD)/settings: flat-settings
+	@mkdir -p $(@D)
+	@echo '$(FLAT_SETTINGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLAT_BUILD)/development/tcpa_top.v: $(FLAT_DEVELOPMENT_DB) flow/flat/write_netlist.tcl
+	mkdir -p $(@D)
+	FLAT_DB=$< FLAT_NETLIST=$@ $(OPENROAD) -no_init -exit flow/flat/write_netlist.tcl > $(@D)/write_netlist.log
+
+# one sta session a corner and mode
+# A session is redone when a netlist, parasitics file, constraint, script or setting changes. Its
+# folder is emptied first, and summary.tsv is written last.
+# folder, mode, corner, further settings
+define flat_session
+$(FLAT_BUILD)/$(1)/summary.tsv: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_TILE_SPEF_$(3)) $(FLAT_TOP_SPEF_$(3)) \
+  $(FLAT_STDCELL_$(3)) $(FLAT_SRAM_$(3)) constraints/tcpa_top.$(2).sdc /opt/signoff/sdc.tcl flow/flat/flat.tcl \
+  $(FLAT_BUILD)/settings
+	rm -rf $(FLAT_BUILD)/$(1)
+	mkdir -p $(FLAT_BUILD)/$(1)
+	FLAT_OUT=$(FLAT_BUILD)/$(1) FLAT_CORNER=$(3) FLAT_MODE=$(2) FLAT_SIDES='$(FLAT_SIDES_$(3))' \
+	FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) FLAT_STDCELL_LIB=$(FLAT_STDCELL_$(3)) FLAT_SRAM_LIB=$(FLAT_SRAM_$(3)) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_TILE_SPEF='$(FLAT_TILE_SPEF_$(3))' FLAT_TOP_SPEF='$(FLAT_TOP_SPEF_$(3))' \
+	FLAT_SDC=constraints/tcpa_top.$(2).sdc $(4) \
+	$(STA) -no_init -no_splash -exit flow/flat/flat.tcl > $(FLAT_BUILD)/$(1)/session.log 2>&1
+endef
+
+$(eval $(call flat_session,func_slow,func,slow,FLAT_ARRIVALS=1))
+$(eval $(call flat_session,shift_slow,shift,slow,))
+$(eval $(call flat_session,func_fast,func,fast,FLAT_ARRIVALS=1))
+$(eval $(call flat_session,shift_fast,shift,fast,))
+$(eval $(call flat_session,short_period,func,slow,FLAT_SIDES=max FLAT_PERIOD_SCALE=$(FLAT_SHORT_PERIOD)))
+$(eval $(call flat_session,late_tile,func,slow,FLAT_SIDES=max FLAT_ARRIVALS=1 FLAT_LATE_TILE=$(FLAT_LATE_TILE) \
+  FLAT_IDEAL_TILE=$(FLAT_IDEAL_TILE) FLAT_LATE_NS=$(FLAT_LATE_NS)))
+
+# Sessions are built under one lock, so that flat-timing and clock-skew under make -j never run the
+# same session twice at once. After a failed build every session that is not up to date is removed,
+# so that no verdict reads an old one.
+flat_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+flat_build = flock $(FLAT_BUILD)/sessions.lock sh -c '$(flat_make) -j$(FLAT_JOBS) $(foreach session,$(1),\
+  $(FLAT_BUILD)/$(session)/summary.tsv) || { for session in $(1); do $(flat_make) -q \
+  $(FLAT_BUILD)/$$session/summary.tsv 2> /dev/null || rm -rf $(FLAT_BUILD)/$$session; done; exit 1; }'
+
+# Every judgement runs even when a session before it failed, and the target fails if any did.
+.PHONY: flat-timing clock-skew
+flat-timing:
+	mkdir -p $(FLAT_BUILD)
+	status=0; \
+	$(call flat_build,func_slow shift_slow func_fast shift_fast short_period) || status=1; \
+	$(PYTHON) flow/flat/judge.py timing $(addprefix $(FLAT_BUILD)/,func_slow shift_slow func_fast shift_fast) \
+	  > $(FLAT_BUILD)/timing.txt || status=1; \
+	$(PYTHON) flow/flat/judge.py short-period $(FLAT_BUILD)/short_period --reference $(FLAT_BUILD)/func_slow \
+	  >> $(FLAT_BUILD)/timing.txt || status=1; \
+	cat $(FLAT_BUILD)/timing.txt; \
+	exit $$status
+
+clock-skew:
+	mkdir -p $(FLAT_BUILD)
+	status=0; \
+	$(call flat_build,func_slow func_fast late_tile) || status=1; \
+	$(PYTHON) flow/flat/judge.py skew $(FLAT_BUILD)/func_slow $(FLAT_BUILD)/func_fast \
+	  > $(FLAT_BUILD)/skew.txt || status=1; \
+	$(PYTHON) flow/flat/judge.py late-tile $(FLAT_BUILD)/late_tile >> $(FLAT_BUILD)/skew.txt || status=1; \
+	cat $(FLAT_BUILD)/skew.txt; \
+	exit $$status
