@@ -30,6 +30,7 @@ signoff-function:
 # every level to GDS from a clean checkout, then sign-off at every level (tile first) and the project's
 # own checks; outside CI
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_CORES ?= 4
 
 signoff: tile-final tile-views-final top-final
 	status=0; \
@@ -39,13 +40,14 @@ signoff: tile-final tile-views-final top-final
 	exit $$status
 
 signoff-tile:
-	$(SIGNOFF) run signoff/tcpa_tile.toml --out $(SIGNOFF_OUT)/tcpa_tile
+	$(SIGNOFF) run signoff/tcpa_tile.toml -j $(SIGNOFF_CORES) -v --out $(SIGNOFF_OUT)/tcpa_tile
 
 signoff-top:
-	$(SIGNOFF) run signoff/tcpa_top.toml --out $(SIGNOFF_OUT)/tcpa_top
+	$(SIGNOFF) run signoff/tcpa_top.toml -j $(SIGNOFF_CORES) -v --out $(SIGNOFF_OUT)/tcpa_top
 
 own-checks: check-floorplan top-check check-pin-order four-state four-state-netlist scan-shift flat-timing clock-skew em-check ir-split
 
 include flow/flow.mk
 include flow/power.mk
 include tb/checks.mk
+include flow/flat.mk

@@ -1074,6 +1074,35 @@ between tiles and the short wire across a channel. The receiving tile keeps
 7.407 - 1.8 - 0.2 = 5.4 ns for the FIFO write and for ``ready`` into the
 stall logic and the pipeline gate enable.
 
+Clock trees
+-----------
+
+The tile's tree is built from ``sg13g2_buf_2`` to ``sg13g2_buf_8`` in
+clusters of at most eight sinks, within the Liberty fanout limit of 8, with no
+spacing rule on its nets. Its views, written after the tree, give the top the
+insertion delay from the tile's ``clk`` pin to its registers as the clock tree
+path of that pin.
+
+The top's tree is built by the same rules. The tree builder takes the six tile
+clock pins as macro sinks with that insertion delay and adds delay buffers to
+the register tree until both arrive together, so that the spine registers and
+the tiles' registers share one mean arrival. The SRAM clock pins are taken off
+the net before the tree is built and joined afterwards by a branch of their
+own, two ``sg13g2_buf_4`` per SRAM (one at a tree buffer, one at the SRAM's
+clock pins). The branch is moved along the tree until each SRAM is clocked
+0.7 ns, within 0.06 ns, before the mean arrival at the registers on ``clk``.
+
+Scan controls in the flow
+-------------------------
+
+The flow times one mode, with ``scan_en`` and ``scan_mode`` left free so that
+shift paths get hold repair. Both ports change only between shift cycles at
+25 MHz and are held low in functional operation, so the flow gives their paths
+five ``clk`` cycles, close to the 40 ns shift period, and does not time them to
+the flops on ``hclk``. These exceptions stand only in the flow's own
+constraints. Sign-off holds both ports constant in the functional mode and
+times every path from them in the shift mode at 40 ns.
+
 SRAM read and write paths
 -------------------------
 

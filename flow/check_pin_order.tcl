@@ -149,6 +149,13 @@ report "distinct x" [expr {![llength $ties]}] "[llength $ties] shared centres[sa
 
 # west to east order
 set order [lmap pin $pins {lindex $pin 0}]
+if {[info exists ::env(TCPA_PIN_LIST)]} {
+  set list_file [open $::env(TCPA_PIN_LIST) w]
+  foreach pin $pins {
+    puts $list_file [format "%s %.3f" [lindex $pin 0] [expr {[lindex $pin 1] / 2.0 / $dbu}]]
+  }
+  close $list_file
+}
 set length [expr {max([llength $order], [llength $expected])}]
 set mismatch -1
 for {set index 0} {$index < $length} {incr index} {

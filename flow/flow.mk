@@ -79,13 +79,15 @@ tile-check: $(TILE)/place.done
 # Each corner's Liberty is written in a session of its own, so that no view takes another corner's
 # clock-to-output. The top reads these until the tile is routed.
 TILE_VIEWS := $(FLOW_BUILD)/tcpa_tile_views
+TILE_TREE_VIEWS := $(FLOW_BUILD)/tcpa_tile_views_cts
+TILE_FINAL_VIEWS := $(FLOW_BUILD)/tcpa_tile_views_final
 TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/3_place.odb
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
-# database, folder, whether the database has its clock tree
+# database, folder, whether the database has its clock tree, parasitics (none for estimates)
 tile_views = mkdir -p $(2); \
 for corner in slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast; do \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_VIEW_DB=$(1) TCPA_VIEW_DIR=$(2) TCPA_VIEW_TREE=$(3) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_VIEW_DB=$(1) TCPA_VIEW_DIR=$(2) TCPA_VIEW_TREE=$(3) TCPA_VIEW_SPEF=$(4) \
   TCPA_VIEW_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_$${corner%%:*}.lib TCPA_VIEW_CORNER=$${corner\#\#*:} \
   $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/lib/tile_views.tcl > $(2)/$${corner\#\#*:}.log 2>&1 || exit 1; \
 done
@@ -110,12 +112,12 @@ TOP_PLACE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_beat_mux.tcl top_sca
 $(eval $(call content_stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG)))
 $(eval $(call content_stamp,$(TOP)/stamps/floorplan,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_CONFIG)))
 $(eval $(call content_stamp,$(TOP)/stamps/place,$(TOP_PLACE_SCRIPTS) $(TOP_CONFIG)))
-$(eval $(call content_stamp,$(TOP)/stamps/views,$(addprefix $(TILE_VIEWS)/,tcpa_tile.lef tcpa_tile_slow.lib \
+$(eval $(call content_stamp,$(TOP)/stamps/views,$(addprefix $(TILE_TREE_VIEWS)/,tcpa_tile.lef tcpa_tile_slow.lib \
   tcpa_tile_typ.lib tcpa_tile_fast.lib)))
 
 # top stages
 # The views are made before their stamp is taken, which needs make's order of prerequisites (-j1).
-$(TOP)/synth.done: $(TILE_VIEWS)/views.done $(TOP)/stamps/synth $(TOP)/stamps/views
+$(TOP)/synth.done: $(TOP)/stamps/synth $(TOP)/stamps/views | $(TILE_TREE_VIEWS)/views.done
 	$(call orfs,tcpa_top,do-yosys-canonicalize)
 	$(call orfs,tcpa_top,do-yosys)
 	$(call orfs,tcpa_top,do-1_synth)
@@ -168,6 +170,72 @@ $(TOP)/place_route.done: $(TOP)/place_repair.done $(FLOW_ROOT)/flow/place_route.
 .PHONY: top-place-route
 top-place-route: $(TOP)/place_route.done
 
+# top clock tree, routing and finishing
+TOP_CTS_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_pre_cts.tcl top_sram_clock.tcl top_post_cts.tcl post_cts.tcl)
+TOP_ROUTE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_global_route.tcl global_route_layers.tcl hold_leftovers.tcl)
+
+$(eval $(call content_stamp,$(TOP)/stamps/cts,$(TOP_CTS_SCRIPTS) $(TOP_SDC) $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP)/stamps/route,$(TOP_ROUTE_SCRIPTS) $(TOP_CONFIG)))
+
+$(TOP)/cts.done: $(TOP)/place.done $(TOP)/stamps/cts
+	$(call orfs,tcpa_top,do-4_1_cts do-4_cts)
+	touch $@
+
+$(TOP)/global_route.done: $(TOP)/cts.done $(TOP)/stamps/route
+	$(call orfs,tcpa_top,do-5_1_grt)
+	grep -A8 'Final congestion report' $(TOP)/logs/5_1_grt.log | tail -n 2
+	touch $@
+
+$(TOP)/route.done: $(TOP)/global_route.done
+	$(call orfs,tcpa_top,do-5_2_route)
+	touch $@
+
+# The routed tile's GDS is merged into the top's.
+$(TOP)/final.done: $(TOP)/route.done $(TILE)/final.done
+	$(call orfs,tcpa_top,do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs,tcpa_top,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call orfs,tcpa_top,do-gds)
+	touch $@
+
+.PHONY: top-cts top-global-route top-route top-final
+top-cts: $(TOP)/cts.done
+top-global-route: $(TOP)/global_route.done
+top-route: $(TOP)/route.done
+top-final: $(TOP)/final.done
+
+# top views, one corner a session, and the hand-off folder of both levels
+TOP_VIEWS := $(FLOW_BUILD)/tcpa_top_views
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+
+$(TOP_VIEWS)/views.done: $(TOP)/final.done $(TILE_FINAL_VIEWS)/views.done $(FLOW_ROOT)/flow/lib/top_views.tcl
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow_1p08V_125C:slow_1p08V_125C:slow typ_1p20V_25C:typ_1p20V_25C:typ fast_1p32V_m40C:fast_1p32V_m55C:fast; do \
+	  name=$${corner\#\#*:}; cells=$${corner%%:*}; sram=$${corner#*:}; sram=$${sram%%:*}; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_VIEW_DB=$(TOP_RESULTS)/6_final.odb \
+	  TCPA_VIEW_SPEF=$(TOP_RESULTS)/6_final.spef TCPA_VIEW_DIR=$(TOP_VIEWS) TCPA_VIEW_CORNER=$$name \
+	  TCPA_VIEW_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_$$cells.lib TCPA_VIEW_SRAM_LIB=$(SRAM_LIB)_$$sram.lib \
+	  TCPA_VIEW_TILE_LIB=$(TILE_FINAL_VIEWS)/tcpa_tile_$$name.lib \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/lib/top_views.tcl > $(TOP_VIEWS)/$$name.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+HANDOFF := $(FLOW_ROOT)/build/handoff
+
+.PHONY: top-views handoff
+top-views: $(TOP_VIEWS)/views.done
+
+handoff: $(TOP_VIEWS)/views.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tcpa_tile $(HANDOFF)/tcpa_top
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/tcpa_tile/
+	cp $(TILE_FINAL_VIEWS)/tcpa_tile.lef $(TILE_FINAL_VIEWS)/tcpa_tile_*.lib $(HANDOFF)/tcpa_tile/
+	cp $(FLOW_ROOT)/constraints/tcpa_tile.func.sdc $(FLOW_ROOT)/constraints/tcpa_tile.shift.sdc $(HANDOFF)/tcpa_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/tcpa_top/
+	cp $(TOP_VIEWS)/tcpa_top.lef $(TOP_VIEWS)/tcpa_top_*.lib $(HANDOFF)/tcpa_top/
+	cp $(FLOW_ROOT)/constraints/tcpa_top.func.sdc $(FLOW_ROOT)/constraints/tcpa_top.shift.sdc $(HANDOFF)/tcpa_top/
+	TCPA_PLACED=$(TOP_RESULTS)/6_final.odb TCPA_PIN_LIST=$(HANDOFF)/tcpa_top/pin_order.txt \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/check_pin_order.tcl
+
 top-check: $(TOP)/place.done
 	TCPA_LEVEL=tcpa_top TCPA_PLACED=$(TOP_RESULTS)/3_place.odb TCPA_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb \
 	TCPA_CONFIG=$(TOP_CONFIG) $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/check_floorplan.tcl
@@ -204,7 +272,7 @@ tile-place-repair: $(TILE)/place_repair.done
 # Each stage reads the database of the one before in the tile's own folder. Timing is reported one
 # corner a session, in the functional mode, from the stage's own database.
 TILE_CTS_SCRIPTS := $(FLOW_ROOT)/flow/lib/post_cts.tcl
-TILE_ROUTE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,tile_global_route.tcl global_route_layers.tcl)
+TILE_ROUTE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,tile_global_route.tcl global_route_layers.tcl hold_leftovers.tcl)
 TILE_CORNERS := slow_1p08V_125C:slow fast_1p32V_m40C:fast
 
 $(eval $(call content_stamp,$(TILE)/stamps/cts,$(TILE_CTS_SCRIPTS) $(TILE_SDC) $(TILE_CONFIG)))
@@ -248,7 +316,6 @@ tile-route: $(TILE)/route.done
 tile-final: $(TILE)/final.done
 
 # tile views after the clock tree, for the top to balance its own tree against
-TILE_TREE_VIEWS := $(FLOW_BUILD)/tcpa_tile_views_cts
 
 $(TILE_TREE_VIEWS)/views.done: $(TILE)/cts.done $(FLOW_ROOT)/flow/lib/tile_views.tcl
 	$(call tile_views,$(TILE_RESULTS)/4_cts.odb,$(TILE_TREE_VIEWS),1)
@@ -256,6 +323,14 @@ $(TILE_TREE_VIEWS)/views.done: $(TILE)/cts.done $(FLOW_ROOT)/flow/lib/tile_views
 
 .PHONY: tile-views-cts
 tile-views-cts: $(TILE_TREE_VIEWS)/views.done
+
+# hand-off views of the routed tile, with its extracted parasitics; sign-off of the top reads these
+$(TILE_FINAL_VIEWS)/views.done: $(TILE)/final.done $(FLOW_ROOT)/flow/lib/tile_views.tcl
+	$(call tile_views,$(TILE_RESULTS)/6_final.odb,$(TILE_FINAL_VIEWS),1,$(TILE_RESULTS)/6_final.spef)
+	touch $@
+
+.PHONY: tile-views-final
+tile-views-final: $(TILE_FINAL_VIEWS)/views.done
 
 # early sign-off on what CI builds: the tile after global placement, and the top's netlist with the
 # tile as a black box, so that neither waits for the tile's views

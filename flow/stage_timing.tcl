@@ -1,5 +1,7 @@
 # functional-mode timing of one corner after the clock tree or routing
-read_liberty $::env(TCPA_LIB)
+foreach lib $::env(TCPA_LIB) {
+  read_liberty $lib
+}
 read_db $::env(TCPA_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

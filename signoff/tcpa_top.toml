@@ -12,9 +12,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "tcpa_tile"
-lef = "build/flow/tcpa_tile_views/tcpa_tile.lef"
+lef = "build/flow/tcpa_tile_views_final/tcpa_tile.lef"
 gds = "build/flow/tcpa_tile/results/6_final.gds"
-lib = { slow = "build/flow/tcpa_tile_views/tcpa_tile_slow.lib", typical = "build/flow/tcpa_tile_views/tcpa_tile_typ.lib", fast = "build/flow/tcpa_tile_views/tcpa_tile_fast.lib" }
+lib = { slow = "build/flow/tcpa_tile_views_final/tcpa_tile_slow.lib", typical = "build/flow/tcpa_tile_views_final/tcpa_tile_typ.lib", fast = "build/flow/tcpa_tile_views_final/tcpa_tile_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -6,7 +6,11 @@ read_liberty $::env(TCPA_VIEW_LIB)
 read_db $::env(TCPA_VIEW_DB)
 create_clock -name clk -period 7.407 [get_ports clk]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TCPA_VIEW_SPEF)] && $::env(TCPA_VIEW_SPEF) ne ""} {
+  read_spef $::env(TCPA_VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 if {[info exists ::env(TCPA_VIEW_TREE)] && $::env(TCPA_VIEW_TREE)} {
   set_propagated_clock [get_clocks clk]
 }

@@ -8,19 +8,23 @@ lassign $::top(core) core_x0 core_y0 core_x1 core_y1
 
 # Macros are set in the database directly, because place_macro moves them onto the signal track grid
 # and leaves slivers of rows against the core edge that the grid cannot reach.
-proc fix_macro {name x y orient} {
+# A tile's pins stand on its own routing tracks, so a tile is placed on the top's track grid (0.48 um
+# across, 0.42 um along), where every one of its pins meets a top track at its centre.
+proc fix_macro {name x y orient {x_grid 0.01} {y_grid 0.01}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst $name]
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu / 10) * 10}] [expr {round($y * $dbu / 10) * 10}]
+  set x_step [expr {round($x_grid * $dbu)}]
+  set y_step [expr {round($y_grid * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu / $x_step) * $x_step}] [expr {round($y * $dbu / $y_step) * $y_step}]
   $inst setPlacementStatus FIRM
 }
 
 foreach row {0 1 2} {
   set y [expr {$::top(tile_y) + $row * $::top(tile_pitch)}]
-  fix_macro u_tile_l$row $::top(left_x) $y R0
-  fix_macro u_tile_r$row $::top(right_x) $y MY
+  fix_macro u_tile_l$row $::top(left_x) $y R0 0.48 0.42
+  fix_macro u_tile_r$row $::top(right_x) $y MY 0.48 0.42
 }
 
 set pair_height [expr {2 * $::top(sram_height) + $::env(TCPA_SRAM_CHANNEL)}]

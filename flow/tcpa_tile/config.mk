@@ -55,9 +55,13 @@ export POST_CTS_TCL = $(TCPA_FLOW)/lib/post_cts.tcl
 # Hold is repaired to 0.1 ns, since extraction after routing takes about 60 ps from the fast corner's
 # hold slack at global route. With 0.05 a scan path into the ungated configuration registers missed.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired to 0.05 ns, since the routed tile came out 24 ps clear of the clock after hold
+# repair, which leaves nothing for the difference between the flow's extraction and sign-off's.
+export SETUP_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TCPA_FLOW)/lib/tile_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TCPA_FLOW)/lib/hold_leftovers.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -5,7 +5,9 @@ export DESIGN_NICKNAME = tcpa_top
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export TCPA_FLOW = $(PROJECT_ROOT)/flow
 export TCPA_CONSTRAINTS = $(PROJECT_ROOT)/constraints
-TILE_VIEWS = $(PROJECT_ROOT)/build/flow/tcpa_tile_views
+# The top is built on the tile's views after its clock tree, which carry the tile's insertion delay.
+TILE_VIEWS = $(PROJECT_ROOT)/build/flow/tcpa_tile_views_cts
+TILE_GDS = $(PROJECT_ROOT)/build/flow/tcpa_tile/results/6_final.gds
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -33,6 +35,7 @@ export ADDITIONAL_SLOW_LIBS = $(if $(TILE_VIEW),$(TILE_VIEW)_slow.lib) $(SRAM_VI
 export ADDITIONAL_FAST_LIBS = $(if $(TILE_VIEW),$(TILE_VIEW)_fast.lib) $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(if $(TILE_VIEW),$(TILE_VIEW)_typ.lib) $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(TILE_GDS) $(SRAM_VIEWS)/gds/$(SRAM).gds
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
 
@@ -68,14 +71,21 @@ export POST_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TCPA_FLOW)/lib/connect_supplies.tcl
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree builder balances the tiles' clock pins against the registers with the tiles' insertion
+# delay from their views. The SRAMs are held off the tree and clocked ahead of the registers by a
+# branch of their own after it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -apply_ndr none \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
+export PRE_CTS_TCL = $(TCPA_FLOW)/lib/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TCPA_FLOW)/lib/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export POST_CTS_TCL = $(TCPA_FLOW)/lib/top_post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(TCPA_FLOW)/lib/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TCPA_FLOW)/lib/top_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TCPA_FLOW)/lib/hold_leftovers.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
