@@ -32,7 +32,7 @@ signoff-function:
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= 4
 
-signoff: tile-final tile-views-final top-final
+signoff: tile-final tile-views-final top-final handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \

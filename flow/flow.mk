@@ -116,8 +116,10 @@ $(eval $(call content_stamp,$(TOP)/stamps/views,$(addprefix $(TILE_TREE_VIEWS)/,
   tcpa_tile_typ.lib tcpa_tile_fast.lib)))
 
 # top stages
-# The views are made before their stamp is taken, which needs make's order of prerequisites (-j1).
-$(TOP)/synth.done: $(TOP)/stamps/synth $(TOP)/stamps/views | $(TILE_TREE_VIEWS)/views.done
+# The views are made before their stamp is taken. Only a change of their content redoes the top.
+$(TOP)/stamps/views: | $(TILE_TREE_VIEWS)/views.done
+
+$(TOP)/synth.done: $(TOP)/stamps/synth $(TOP)/stamps/views
 	$(call orfs,tcpa_top,do-yosys-canonicalize)
 	$(call orfs,tcpa_top,do-yosys)
 	$(call orfs,tcpa_top,do-1_synth)
@@ -210,7 +212,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32
 $(TOP_VIEWS)/views.done: $(TOP)/final.done $(TILE_FINAL_VIEWS)/views.done $(FLOW_ROOT)/flow/lib/top_views.tcl
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow_1p08V_125C:slow_1p08V_125C:slow typ_1p20V_25C:typ_1p20V_25C:typ fast_1p32V_m40C:fast_1p32V_m55C:fast; do \
-	  name=$${corner\#\#*:}; cells=$${corner%%:*}; sram=$${corner#*:}; sram=$${sram%%:*}; \
+	  name=$${corner##*:}; cells=$${corner%%:*}; sram=$${corner#*:}; sram=$${sram%%:*}; \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_VIEW_DB=$(TOP_RESULTS)/6_final.odb \
 	  TCPA_VIEW_SPEF=$(TOP_RESULTS)/6_final.spef TCPA_VIEW_DIR=$(TOP_VIEWS) TCPA_VIEW_CORNER=$$name \
 	  TCPA_VIEW_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_$$cells.lib TCPA_VIEW_SRAM_LIB=$(SRAM_LIB)_$$sram.lib \
@@ -227,10 +229,10 @@ top-views: $(TOP_VIEWS)/views.done
 handoff: $(TOP_VIEWS)/views.done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/tcpa_tile $(HANDOFF)/tcpa_top
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/tcpa_tile/
+	for kind in gds v spef; do cp $(TILE_RESULTS)/6_final.$$kind $(HANDOFF)/tcpa_tile/tcpa_tile.$$kind; done
 	cp $(TILE_FINAL_VIEWS)/tcpa_tile.lef $(TILE_FINAL_VIEWS)/tcpa_tile_*.lib $(HANDOFF)/tcpa_tile/
 	cp $(FLOW_ROOT)/constraints/tcpa_tile.func.sdc $(FLOW_ROOT)/constraints/tcpa_tile.shift.sdc $(HANDOFF)/tcpa_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/tcpa_top/
+	for kind in gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(HANDOFF)/tcpa_top/tcpa_top.$$kind; done
 	cp $(TOP_VIEWS)/tcpa_top.lef $(TOP_VIEWS)/tcpa_top_*.lib $(HANDOFF)/tcpa_top/
 	cp $(FLOW_ROOT)/constraints/tcpa_top.func.sdc $(FLOW_ROOT)/constraints/tcpa_top.shift.sdc $(HANDOFF)/tcpa_top/
 	TCPA_PLACED=$(TOP_RESULTS)/6_final.odb TCPA_PIN_LIST=$(HANDOFF)/tcpa_top/pin_order.txt \

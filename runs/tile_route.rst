@@ -58,3 +58,54 @@ deck, shift-mode timing, the minimum and maximum RC corners and IR drop.
 The port registers sit 270 ps from the mean arrival at the slow corner, within
 300 ps but not within 2% of the period. The clock's insertion delay is about
 2 ns, which the top's tree must allow for.
+
+Through make
+------------
+
+The tile was then built from synthesis to GDS by ``make tile-final`` on four
+cores in 47 minutes, with the committed settings of 05a56ad. Two settings
+changed on the way. Setup is repaired to a margin of 0.05 ns
+(``SETUP_SLACK_MARGIN``), since 24 ps was all that was left after hold repair.
+With that margin the repair after global route stalled on one hold path
+(``RSZ-0064 Unable to repair all hold checks within margin``, at
+``run_q/SCD``, +0.006 ns), because the path's driver also feeds a tile output
+with little setup slack. Routing took 73 ps from it, and sign-off's timing
+check on that database read -0.073 ns of hold at the fast corner::
+
+    fail hold/func/fast_1p32V_m40C: -0.072933 ns (at least 0), u_pe1/u_interconnect/g_link[1].word[4]$_DFF_P_/Q to run_q$_DFF_PN0_/SCD
+
+A hold repair on the routed database was tried first and dropped. Its
+detailed route stopped on ``DRT-1010 Unsupported non-orthogonal wire`` at port
+nets that it had not touched, and with those nets' wires routed again it ended
+its first pass with 167,878 violations. Instead, after the global route's own
+repair, ``flow/lib/hold_leftovers.tcl`` now gives each endpoint still under the
+hold margin, with at least 1 ns of setup to spare, a ``sg13g2_dlygate4sd3_1``
+of its own (22 endpoints, all scan data pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (05a56ad)
+     - slow setup WNS / TNS (ns)
+     - fast hold WNS (ns)
+     - clock arrival, slow
+     - router violations
+   * - 4_cts
+     - +0.052 / 0
+     - +0.014
+     - 1.750 to 2.141 ns, mean 1.985
+     - 
+   * - 5_1_grt
+     - +0.029 / 0
+     - +0.053 (a tile output)
+     - 1.859 to 2.221 ns
+     - overflow 0
+   * - 5_2_route
+     - +0.061 / 0
+     - +0.030
+     - 1.771 to 2.188 ns, port registers within 0.265 ns of the mean
+     - 0, no antenna violation
+
+The views written from the routed tile (``make tile-views-final``) give the
+``clk`` pin a clock tree path of 1.957 ns (rise) at the slow corner, against
+1.887 ns in the views after the tree that the top was built on.

@@ -75,8 +75,8 @@ foreach sram [lsort [dict keys $::tcpa_sram_clock_pins]] {
   # branch: tree buffer, buffer beside it, wire, buffer at the pins
   set feed [odb::dbInst_create $block $buffer_master sram_clkfeed_$name]
   set drive [odb::dbInst_create $block $buffer_master sram_clkbuf_$name]
-  set feed_net [odb::dbNet_create $block sram_clkfeed_$name]
-  set drive_net [odb::dbNet_create $block sram_clk_$name]
+  set feed_net [odb::dbNet_create $block sram_clkfeed_net_$name]
+  set drive_net [odb::dbNet_create $block sram_clk_net_$name]
   $feed_net setSigType CLOCK
   $drive_net setSigType CLOCK
   [$feed findITerm X] connect $feed_net
