@@ -50,14 +50,10 @@ set_output_delay {*}$fabric -max [expr {0.25 * $hclk_period}] $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # resets
-set_input_delay {*}$core -max [expr {0.25 * $clk_period}] [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-set_input_delay {*}$fabric -max [expr {0.25 * $hclk_period}] [get_ports hresetn]
-set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
-# rst_n and hresetn are asynchronous and reach only the first stages of their reset synchronizers.
-# Their delay is bounded to one core period, and hold is not checked on an asynchronous assertion.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# The tester holds both resets inactive through shift, and scan_mode holds the synchronizer outputs
+# inactive as well. A quarter of the 40 ns period as input delay would leave nothing of the 7.0 ns
+# bound that the functional mode keeps on these asynchronous inputs.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 # clock domain crossings
 # hclk clocks only the AHB slave and its side of the request and acknowledge handshake, so every path
