@@ -32,6 +32,26 @@ reason = "both resets are asserted asynchronously and released through a synchro
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, through the tiles' scan pins"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] only separates SEQ from NONSEQ and BUSY from IDLE, which the slave handles alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack", "u_regs.core_up"]
+reason = "the request and acknowledge of the four-phase handshake and the core's out-of-reset flag each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_address", "u_ahb.req_wdata", "u_ahb.req_write"]
+reason = "held by the AHB side from request to acknowledge and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_error", "u_regs.ack_rdata"]
+reason = "held by the core side from acknowledge to the next request and taken by the AHB side only after the synchronized acknowledge"

@@ -610,6 +610,13 @@ module tcpa_tb;
 
   task automatic power_up;
     checks_on = 1'b0;
+    // Both resets are released for three cycles and then asserted, so that every reset net falls
+    // once. A net that starts low in simulation never triggers its flops' asynchronous reset, and
+    // flops behind a closed clock gate would keep their initial values.
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    clk_cycles(3);
+    repeat (3) @(posedge hclk);
     rst_n = 1'b0;
     hresetn = 1'b0;
     in_total = 0;
