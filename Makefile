@@ -24,8 +24,8 @@ model:
 
 # sign-off function checks on both levels
 signoff-function:
-	$(SIGNOFF) run signoff/tcpa_top.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/tcpa_tile.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/tcpa_top.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/tcpa_tile.toml --only lock,design,bench,mutants,coverage
 
 # every level to GDS from a clean checkout, then sign-off at every level (tile first) and the project's
 # own checks; outside CI

@@ -64,6 +64,10 @@ export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(TCPA_FLOW)/lib/top_pdn.tcl
 
 # placement
+# Slew and capacitance are repaired with 30% to spare, since sign-off's extraction at the slow corner
+# left 48 SRAM data inputs over their 0.595 ns slew limit and SRAM outputs over 64 fF.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_beat_mux.tcl
 export PRE_RESIZE_TCL = $(TCPA_FLOW)/lib/top_beat_mux.tcl
@@ -81,7 +85,7 @@ export PRE_CTS_TCL = $(TCPA_FLOW)/lib/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCPA_FLOW)/lib/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TCPA_FLOW)/lib/top_global_route.tcl
