@@ -366,3 +366,11 @@ pictures: $(TILE)/place_repair.done $(TOP)/place_repair.done
 	TCPA_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TCPA_BOXES=$(PICTURES)/top_boxes.txt TCPA_GROUP='u_xbar*' \
 	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES)/top.log
 	$(KLAYOUT) -b -r $(FLOW_ROOT)/flow/picture.py -rd boxes=$(PICTURES)/top_boxes.txt -rd image=$(PICTURES)/top_placed.png
+
+# pictures of the routed levels, drawn by klayout from their GDS
+.PHONY: pictures-routed
+pictures-routed: $(TILE)/final.done $(TOP)/final.done
+	$(KLAYOUT) -b -r $(FLOW_ROOT)/flow/layout_picture.py -rd gds=$(TILE_RESULTS)/6_final.gds \
+	  -rd image=$(FLOW_ROOT)/runs/tile_routed.png -rd width=700 -rd height=500
+	$(KLAYOUT) -b -r $(FLOW_ROOT)/flow/layout_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+	  -rd image=$(FLOW_ROOT)/runs/top_routed.png -rd width=520 -rd height=700

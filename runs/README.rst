@@ -3,8 +3,9 @@ Runs
 
 Every run that decided something, with its commit. Timing is at the slow corner
 (1.08 V, 125 C) in the functional mode with 5% derates and the specification's
-uncertainty, with ideal clocks and parasitics estimated from placement, so every
-figure here is an estimate until the clock tree and extraction exist. Hold is
+uncertainty. Up to release 1 the clocks are ideal and the parasitics estimated
+from placement, so those figures are estimates; the rows after it are timed
+with the clock trees and extracted parasitics. Hold is
 read with ideal clocks and says little before the tree. The top is timed with
 the tile's views written from its placed database (ideal clock) and the SRAM's
 slow Liberty.
@@ -66,10 +67,48 @@ slow Liberty.
      - 0
      - no route
      - 369,644 std cells, 76.4% with macros
+   * - :doc:`tile_route` through make
+     - 05a56ad
+     - tile
+     - GDS (6_final)
+     - +0.061 / 0 (flow extraction)
+     - +0.030 at fast
+     - 0
+     - 0 router violations
+     - 347,704 (66.6% with tree and repair)
+   * - :doc:`signoff_first` tile
+     - 7f72710
+     - tile
+     - signoff run, SIGNOFF PASS
+     - +0.059 / 0 (shift +5.240)
+     - +0.029 at fast
+     - 0
+     - 0 (DRC and LVS clean)
+     - 347,704
+   * - :doc:`top_route` trial 4
+     - e58aa36
+     - top
+     - GDS (6_final)
+     - +0.337 / 0 (flow extraction), -0.061 / -0.378 in sign-off
+     - +0.085 at fast, -0.015 at slow in sign-off
+     - 0
+     - 0 router violations
+     - 
+   * - :doc:`signoff_first` top
+     - de16550
+     - top
+     - GDS, signoff run
+     - -0.002 / -0.002 (shift +0.859)
+     - +0.056 at fast
+     - 0
+     - see :doc:`signoff_first`
+     - 
 
 Release 1 was built from a clean clone of 3ddc32c with
 ``make tile-place-repair top-place-route pictures`` on 4 cores in 22 minutes of
-CPU time. The pictures in this folder come from it.
+CPU time. The placed pictures come from it. ``tile_routed.png`` and
+``top_routed.png`` are drawn from the GDS of the rows above by
+``make pictures-routed`` (``flow/layout_picture.py``).
 
 The records:
 
@@ -78,9 +117,10 @@ The records:
 - :doc:`rtl_timing_fixes`: RTL changes made for timing
 - :doc:`top_floorplan`: tie rows, spine width and SRAM channels at the top
 - :doc:`tile_route`: the tile's clock tree and detailed routing
+- :doc:`top_route`: the top's clock tree, global and detailed routing
+- :doc:`signoff_first`: the first whole sign-off runs of both levels
+- ``signoff.csv``: the main figures of the recorded sign-off runs, written by ``signoff run --record``
 
-Not run yet at the top: clock tree and routing. Not run at either level:
-a whole ``signoff run``, shift mode timing, IR drop, DRC and LVS.
 
 Floorplan check and open supplies
 ---------------------------------

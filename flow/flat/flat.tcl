@@ -234,7 +234,7 @@ if {[info exists ::env(FLAT_IDEAL_TILE)] && $::env(FLAT_IDEAL_TILE) ne ""} {
 
 # annotation
 # Each unannotated driver is listed under its count, and each partially annotated one with its
-# loads that have no parasitics. Outputs that drive nothing, such as the tree's dummy loads, are
+# loads that have no parasitics. Drivers that reach no load, such as the tree's dummy loads, are
 # left out of the count.
 sta::with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
@@ -258,6 +258,13 @@ foreach line [lrange $lines [expr {$first + 1}] [expr {$second - 1}]] {
     error "unannotated driver not found: $line"
   }
   if {$pin ne "" && [$pin net] eq "NULL"} {
+    dict incr counts unconnected
+    continue
+  }
+  # a driver whose net reaches no load, such as an SRAM's unused read port or an unread input
+  set net [expr {$pin ne "" ? [$pin net] : [get_nets -quiet [string trim $line]]}]
+  if {$net ne "" && $net ne "NULL" && ![llength [get_pins -quiet -of_objects $net -filter "direction==input"]] &&
+      ![llength [get_ports -quiet -of_objects $net -filter "direction==output"]]} {
     dict incr counts unconnected
     continue
   }

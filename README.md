@@ -11,54 +11,74 @@ clock loads the PEs and sets the crossbar. The specification is
 [doc/interface.rst](doc/interface.rst) and the review table is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![placed top](runs/top_placed.png)
+![routed top](runs/top_routed.png)
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, testbench, constraints
-and the flow through placement and the top's global route exist at both levels,
-and the tile has been taken through its clock tree and detailed routing to a
-first GDS. The top's clock tree and routing, the hand-off views and a whole
-`signoff run` have not been done. Layout figures are estimates with ideal clocks
-and placement parasitics (see [runs/README.rst](runs/README.rst)).
+The tile is **signed off**: `signoff run signoff/tcpa_tile.toml` gave
+SIGNOFF PASS on the tile built by `make tile-final` (settings of 05a56ad,
+recorded at 7f72710). The top is **not signed off**. Its whole run on the
+layout built at de16550 leaves the misses listed in
+[signoff/pending](signoff/pending), with their figures: slew and load at a few
+SRAM pins, one setup path 2 ps short, and the checks named there. Flat timing
+over both levels misses setup by 0.19 ns inside the top. The records of these
+runs are in [runs/](runs/README.rst).
+
+**RTL freeze** is declared at the commit that adds this line. The RTL is that
+of 9f019ab, unchanged by every run since. From here an RTL change needs a
+reason from a report, a review or a failing test, written in its commit and in
+runs/, and coverage is part of CI.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| throughput | 12 MACs per cycle | 12.000 | 5bb121c, bench run workload |
-| input stream | 1 beat per cycle | 1.000 | 5bb121c, bench run workload |
-| result stream | 1 beat per cycle | 1.000 | 5bb121c, bench run workload |
+| throughput | 12 MACs per cycle | 12.000 | 9f019ab and later, bench run workload |
+| input and result streams | 1 beat per cycle each | 1.000, 1.000 | 9f019ab and later, bench run workload |
 | crossbar latencies | neighbour 1, spine at most 4, buffer path at most 6 | 1 (inside and across tiles), 3, 4 | 5bb121c, bench run crossbar |
-| tile size | about 16,000 cells | 15,943 cells without buffers at `INSTR_DEPTH` 18 | 52bdc7a, [runs/instr_depth.rst](runs/instr_depth.rst) |
-| top size without tiles | about 12,000 cells | 16,168 cells without buffers | 3ddc32c, release 1 |
-| tile outline | near 1.4:1 at 58% | 852.48 x 612.36 um core, 1.392:1, 58.0% | 3ddc32c, release 1 |
-| tile setup, placed | within 5% of 7.407 ns (WNS no worse than -0.37 ns) | -0.027 ns, +0.080 ns after placement repair | 3ddc32c, release 1 |
-| top setup, placed | within 5% of 7.407 ns | +0.599 ns after placement repair | 3ddc32c, release 1 |
-| top global route | no overflow | 0 | 3ddc32c, release 1 |
+| tile size | about 16,000 cells | 15,927 logic cells, 21,901 placed | 05a56ad, tile sign-off |
+| tile outline | near 1.4:1 at 58% | 852.48 x 612.36 um core (1.392), 57.8% at the floorplan | 05a56ad, check_floorplan |
+| tile setup, routed | WNS >= 0 at slow, func and shift | +0.059 ns / +5.240 ns, TNS 0 | 7f72710, tile sign-off |
+| tile hold, routed | WNS >= 0 at fast | +0.029 ns func and shift | 7f72710, tile sign-off |
+| top setup, routed | WNS >= 0 at slow, func and shift | -0.002 ns (1 endpoint) / +0.859 ns | de16550, top sign-off |
+| top hold, routed | WNS >= 0 at fast | +0.056 ns func and shift | de16550, top sign-off |
+| flat timing, both levels | WNS >= 0 | setup -0.191 ns (TNS -1.563, 25 endpoints inside the top), +0.155 ns inside tiles, +0.978 ns tile to tile, +0.782 ns tile and spine; hold +0.029 ns | de16550, `make flat-timing` |
+| clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.144 ns, spine 0.173 ns early, SRAMs 0.630 to 0.759 ns ahead; fast: SRAMs 0.282 to 0.331 ns ahead | de16550, `make clock-skew` |
+| scan shift | every chain shifts | 10 chains (2 tile, 8 top), 0 mismatches | de16550, `make scan-shift` |
+| DRC, LVS | no violation | tile 0 and clean; top LVS clean, DRC still running when this commit was made | 7f72710 and de16550, sign-off |
+| static IR drop | 1.0% tile plus 2.0% top, 3% per rail | tile 0.038%, top 0.185% (VDD) | same runs, `make ir-split` |
+| power | measured on the workload | 104.1 mW at typical, tiles 9.904 mW each | de16550, top sign-off |
+| electromigration | within the technology LEF's DC limits | worst 0.845 of the limit (Metal4, top) | de16550, `make em-check` |
 | pin order | the hub's order bit for bit, south edge | 242 pins in order | flow/check_pin_order.tcl in CI |
-| tile routing | no router violation | 0, GDS written (trial, not yet a make run) | [runs/tile_route.rst](runs/tile_route.rst) |
-| channels between stacked tiles | at most 30 um | 18.9 um | 3ddc32c, release 1 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | 9f019ab, signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | 9f019ab, signoff mutants |
+| channels between stacked tiles | at most 30 um | 18.9 um | check_floorplan on the top |
+| coverage | 90% of lines and branches | 100% and 100% (tile level) | 7f72710, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | de16550 and 7f72710 |
 
-Closed: the function checks `lock`, `design`, `bench`, `coverage` and
-`mutants` at both levels, `--early` on both levels, placed timing within the 5%
-target at both levels, and the top's global route. Open: everything after
-placement, which a whole `signoff run` judges (clock trees, routing, GDS,
-extraction, the fast corner, shift mode, power, IR drop, DRC and LVS), and the
-project's own scripts that stand beside it (scan shift simulation, four-state
-simulation, flat timing, skew, IR split and electromigration).
+Closed: every check of the tile's sign-off, the top's function, layout and
+power checks, the scan shift simulation through all ten chains, the four-state
+simulation on the RTL and the final netlist, the pin order, floorplan, IR split
+and electromigration checks. Open: the items in `signoff/pending` (the top's
+electrical and setup misses, flat setup inside the top and the SRAM clock lead
+at the fast corner), and a single `make signoff` from a clean checkout, which
+has not been run end to end (each level was built by its make targets from
+synthesis, and the sign-off runs and checks were started one by one).
 
 ## Running
 
 The test command is `make test`; CI runs `.ci/run`, which calls it. It checks
 that the committed cases equal a fresh generation by the reference model, runs
-`signoff run --only lock,design,bench,mutants` on both levels, takes the tile
-through global placement, runs `signoff run --early` on the placed tile and on
-the top's netlist, holds the placed tile to its floorplan and scan targets, and
-checks the top's written pin order against the hub's order.
-`make tile-place-repair top-place-route pictures` builds both levels through
-placement and the top's global route. `make model` runs the Murphi protocol
-models.
+the four-state simulation, `signoff run --only lock,design,bench,mutants,coverage`
+on both levels, takes the tile through detailed placement and its clock tree,
+runs `signoff run --early` on the placed tile and on the top's netlist, holds
+the placed tile to its floorplan and scan targets, and checks the top's written
+pin order against the hub's order.
+
+`make signoff` builds both levels to GDS (`tile-final`, `tile-views-final`,
+`top-final`, `handoff`), runs `signoff run` on the tile and then the top, and
+then the project's own checks (`own-checks`: floorplan, pin order, four-state,
+scan shift, flat timing, clock skew, electromigration and IR split). It takes
+about three hours on four cores and is not part of CI. `make handoff` collects
+GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, constraints and the
+pin order of both levels in `build/handoff/`. `make model` runs the Murphi
+protocol models.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
