@@ -31,10 +31,10 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, through the tiles' scan pins"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the tiles' scan inputs, tied low in the RTL, then carry the chains and reach only scan data pins, which scan_en = 0 leaves unread"
 
 [[allow]]
 what = "unread_input"
