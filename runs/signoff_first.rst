@@ -11,6 +11,11 @@ to compare with. The run with ``--record`` at 7f72710 wrote
 
     SIGNOFF PASS tcpa_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
+After the bench's power-up changed (47e408a), a whole run on the same tile at
+de16550 passed again, with the record compared::
+
+    SIGNOFF PASS tcpa_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
 .. list-table::
    :header-rows: 1
 
@@ -71,3 +76,42 @@ faults. Their causes and what was done:
 Checks that passed on the second layout: lock, design, size, placement,
 antenna, grid, bench, parasitics, corners, routing, constrained, clocks,
 exceptions, sdc, macros, coverage, power, ir, mutants and lvs.
+
+Top, built with margins
+-----------------------
+
+The top was then built from synthesis with slew and load repaired to 30%
+margin and setup to 0.15 ns (de16550), and run whole with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, slow, func / shift
+     - -0.002 ns on one endpoint (``u_regs.xbar_select[9]`` to
+       ``u_xbar.g_destination[4].u_stage.out_data[1]``) / +0.859 ns
+   * - hold WNS, fast, func / shift
+     - +0.056 ns / +0.056 ns (slow +0.108 ns)
+   * - slew, load
+     - 9 SRAM data inputs over 0.595 ns (worst 0.771 ns), 2 SRAM read outputs
+       over 64 fF (worst 77.1 fF) at the slow corner
+   * - power (workload, typical corner)
+     - 104.1 mW, the six tiles counted with 9.904 mW each
+   * - static IR drop
+     - 0.185% (2.22 mV) on VDD, 0.141% on VSS, within the top's 2.0%
+   * - LVS
+     - clean, 335,412 instances and 26,725 nets compared
+   * - DRC
+     - not finished: 7 of 9 decks (front, back, wells and four others) ended
+       with 0 markers; the main rule deck and the latch-up deck were still
+       running after an hour on one core each
+   * - mutants
+     - 28 of 30, and 19 of 20 in control logic
+
+``rtl`` and ``equiv`` stopped in this run on the ``[[inserted]]`` entry that
+named the tiles' scan pins as ports. With the entry corrected (7bd3f5a) both
+pass 6 of 6 on the same layout (``signoff run --only rtl,equiv``). Every other
+check that finished passed except ``electrical`` and ``slack``, which stand in
+``signoff/pending`` with ``drc``. The run wrote no report before the results
+were committed, so ``make ir-split`` was not run.

@@ -43,8 +43,8 @@ runs/, and coverage is part of CI.
 | flat timing, both levels | WNS >= 0 | setup -0.191 ns (TNS -1.563, 25 endpoints inside the top), +0.155 ns inside tiles, +0.978 ns tile to tile, +0.782 ns tile and spine; hold +0.029 ns | de16550, `make flat-timing` |
 | clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.144 ns, spine 0.173 ns early, SRAMs 0.630 to 0.759 ns ahead; fast: SRAMs 0.282 to 0.331 ns ahead | de16550, `make clock-skew` |
 | scan shift | every chain shifts | 10 chains (2 tile, 8 top), 0 mismatches | de16550, `make scan-shift` |
-| DRC, LVS | no violation | tile 0 and clean; top LVS clean, DRC still running when this commit was made | 7f72710 and de16550, sign-off |
-| static IR drop | 1.0% tile plus 2.0% top, 3% per rail | tile 0.038%, top 0.185% (VDD) | same runs, `make ir-split` |
+| DRC, LVS | no violation | tile 0 and clean; top LVS clean, DRC not finished: 7 of the 9 decks ended with 0 markers, the main rule deck and the latch-up deck were still running after an hour | 7f72710 and de16550, sign-off |
+| static IR drop | 1.0% tile plus 2.0% top, 3% per rail | tile 0.038% (VSS), top 0.185% (VDD) and 0.141% (VSS), from the sign-off logs; `make ir-split` not run, since the top's report was not written | 7f72710 and de16550, sign-off |
 | power | measured on the workload | 104.1 mW at typical, tiles 9.904 mW each | de16550, top sign-off |
 | electromigration | within the technology LEF's DC limits | worst 0.845 of the limit (Metal4, top) | de16550, `make em-check` |
 | pin order | the hub's order bit for bit, south edge | 242 pins in order | flow/check_pin_order.tcl in CI |
@@ -54,10 +54,11 @@ runs/, and coverage is part of CI.
 
 Closed: every check of the tile's sign-off, the top's function, layout and
 power checks, the scan shift simulation through all ten chains, the four-state
-simulation on the RTL and the final netlist, the pin order, floorplan, IR split
-and electromigration checks. Open: the items in `signoff/pending` (the top's
-electrical and setup misses, flat setup inside the top and the SRAM clock lead
-at the fast corner), and a single `make signoff` from a clean checkout, which
+simulation on the RTL and the final netlist, the pin order, floorplan and
+electromigration checks. Open: the items in `signoff/pending` (the top's
+electrical and setup misses, its unfinished DRC, flat setup inside the top and
+the SRAM clock lead at the fast corner), the IR split script, which needs the
+top's finished report, and a single `make signoff` from a clean checkout, which
 has not been run end to end (each level was built by its make targets from
 synthesis, and the sign-off runs and checks were started one by one).
 
