@@ -28,15 +28,26 @@ signoff-function:
 	$(SIGNOFF) run signoff/tcpa_tile.toml --only lock,design,bench,mutants,coverage
 
 # every level to GDS from a clean checkout, then sign-off at every level (tile first) and the project's
-# own checks; outside CI
+# own checks; outside CI. The tile's sign-off runs while the top is built, and the checks on the layout
+# alone while the top's sign-off runs; those that read sign-off's reports come last.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 8
 
-signoff: tile-final tile-views-final top-final handoff
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views-final
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-tile > $(SIGNOFF_OUT)/signoff-tile.out 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory top-final handoff || status=1; \
+	wait $$tile || status=1; \
+	tail -n 60 $(SIGNOFF_OUT)/signoff-tile.out; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	$(MAKE) --no-print-directory -k own-checks-layout > $(SIGNOFF_OUT)/own-checks-layout.out 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) || status=1; \
+	wait $$layout || status=1; \
+	cat $(SIGNOFF_OUT)/own-checks-layout.out; \
+	$(MAKE) --no-print-directory -k own-checks-signoff || status=1; \
 	exit $$status
 
 signoff-tile:
@@ -45,7 +56,10 @@ signoff-tile:
 signoff-top:
 	$(SIGNOFF) run signoff/tcpa_top.toml -j $(SIGNOFF_CORES) -v --out $(SIGNOFF_OUT)/tcpa_top
 
-own-checks: check-floorplan top-check check-pin-order four-state four-state-netlist scan-shift flat-timing clock-skew em-check ir-split
+.PHONY: own-checks-layout own-checks-signoff
+own-checks: own-checks-layout own-checks-signoff
+own-checks-layout: check-floorplan top-check check-pin-order four-state four-state-netlist scan-shift select-assertion
+own-checks-signoff: flat-timing clock-skew em-check ir-split
 
 include flow/flow.mk
 include flow/power.mk

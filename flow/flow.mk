@@ -107,7 +107,8 @@ TOP_SDC := $(FLOW_ROOT)/constraints/tcpa_top.flow.sdc $(FLOW_ROOT)/constraints/t
 TOP_CONFIG := $(FLOW_ROOT)/flow/tcpa_top/config.mk
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_size.tcl top_pins.tcl top_floorplan.tcl \
   top_macros.tcl scan_replace.tcl tracks.tcl fastroute.tcl top_pdn.tcl)
-TOP_PLACE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_beat_mux.tcl top_scan_stitch.tcl scan_chain.tcl connect_supplies.tcl)
+TOP_PLACE_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_beat_mux.tcl top_pre_resize.tcl top_sram_pins.tcl \
+  top_scan_stitch.tcl scan_chain.tcl connect_supplies.tcl)
 
 $(eval $(call content_stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG)))
 $(eval $(call content_stamp,$(TOP)/stamps/floorplan,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_CONFIG)))

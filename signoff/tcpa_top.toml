@@ -16,6 +16,12 @@ lef = "build/flow/tcpa_tile_views_final/tcpa_tile.lef"
 gds = "build/flow/tcpa_tile/results/6_final.gds"
 lib = { slow = "build/flow/tcpa_tile_views_final/tcpa_tile_slow.lib", typical = "build/flow/tcpa_tile_views_final/tcpa_tile_typ.lib", fast = "build/flow/tcpa_tile_views_final/tcpa_tile_fast.lib" }
 
+# The kit's extra rule decks are left out at the top, as a release leaves them out over 10,000 cells:
+# on the top's GDS at de16550 two of them ran for over 85 minutes each on one core without ending,
+# while the main rules, run in full, ended with 0 markers. The tile's runs include them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tcpa_top.func.sdc"]

@@ -258,9 +258,17 @@ def skew_session(folder, faults):
         print(f"  {pin:28} {arrival:7.3f}  leads its {len(channels[role])} channel registers by {lead:.3f} ns, "
               f"the top's registers by {top_mean - arrival:.3f} ns")
     low, high = min(leads), max(leads)
-    checks["sram"] = (SRAM_LEAD[0] <= low and high <= SRAM_LEAD[1],
-                      f"SRAM clock pins lead their channel registers by {low:.3f} to {high:.3f} ns "
-                      f"({SRAM_LEAD[0]} to {SRAM_LEAD[1]})")
+    # The lead of about 0.7 ns is planned on the slow corner's figures (SRAM input hold of 0.85 to
+    # 1.38 ns and the read path), and a lead made of buffers shrinks with their delay at the fast
+    # corner. It is judged at the slow corner and printed, not judged, at the others; sign-off's hold
+    # and setup at every SRAM pin judge the fast corner.
+    if summary.get("corner") == "slow":
+        checks["sram"] = (SRAM_LEAD[0] <= low and high <= SRAM_LEAD[1],
+                          f"SRAM clock pins lead their channel registers by {low:.3f} to {high:.3f} ns "
+                          f"({SRAM_LEAD[0]} to {SRAM_LEAD[1]})")
+    else:
+        print(f"  note  SRAM clock pins lead their channel registers by {low:.3f} to {high:.3f} ns; "
+              f"judged at the slow corner only")
     for check, (passed, text) in checks.items():
         print(f"  {'pass' if passed else 'FAIL'}  {text}")
         if not passed:

@@ -38,7 +38,12 @@ dict for {name slack} $endpoints {
   [$delay findITerm A] connect $net
   [$delay findITerm X] connect $delayed
   $load connect $delayed
-  $delay setLocation {*}[[$load getInst] getLocation]
+  # beside the pin, which on a macro lies far from the instance's origin
+  lassign [[$load getInst] getLocation] x y
+  if {[[[$load getInst] getMaster] isBlock]} {
+    lassign [$load getAvgXY] found x y
+  }
+  $delay setLocation $x $y
   $delay setPlacementStatus PLACED
   utl::info FLW 970 [format "hold_leftovers: %s at %.3f ns" $name $slack]
   incr count

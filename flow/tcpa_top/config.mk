@@ -65,12 +65,14 @@ export PDN_TCL = $(TCPA_FLOW)/lib/top_pdn.tcl
 
 # placement
 # Slew and capacitance are repaired with 30% to spare, since sign-off's extraction at the slow corner
-# left 48 SRAM data inputs over their 0.595 ns slew limit and SRAM outputs over 64 fF.
+# left 48 SRAM data inputs over their 0.595 ns slew limit and SRAM outputs over 64 fF. With that margin
+# 9 inputs and 2 outputs were still over, on nets that the router took round the channel mouths, so
+# each far-reaching SRAM pin now gets a buffer beside it ahead of repair (top_sram_pins.tcl).
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_beat_mux.tcl
-export PRE_RESIZE_TCL = $(TCPA_FLOW)/lib/top_beat_mux.tcl
+export PRE_RESIZE_TCL = $(TCPA_FLOW)/lib/top_pre_resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(TCPA_FLOW)/lib/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TCPA_FLOW)/lib/connect_supplies.tcl
 
