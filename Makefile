@@ -8,7 +8,8 @@ PYTHON ?= python3
 .PHONY: ci test model cases check-cases signoff-function signoff signoff-tile signoff-top own-checks
 
 # the test command named in the README
-test ci: check-cases four-state signoff-function tile-place signoff-early check-floorplan check-pin-order
+test ci: check-cases four-state select-proof signoff-function tile-place signoff-early check-floorplan \
+  check-pin-order
 
 # reference model and cases
 cases:
@@ -40,9 +41,10 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile > $(SIGNOFF_OUT)/signoff-tile.out 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory top-final handoff || status=1; \
-	wait $$tile || status=1; \
+	wait $$tile || tile_status=1; \
 	tail -n 60 $(SIGNOFF_OUT)/signoff-tile.out; \
 	if [ $$status -ne 0 ]; then exit 1; fi; \
+	status=$${tile_status:-0}; \
 	$(MAKE) --no-print-directory -k own-checks-layout > $(SIGNOFF_OUT)/own-checks-layout.out 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory signoff-top SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) || status=1; \
 	wait $$layout || status=1; \
@@ -58,7 +60,7 @@ signoff-top:
 
 .PHONY: own-checks-layout own-checks-signoff
 own-checks: own-checks-layout own-checks-signoff
-own-checks-layout: check-floorplan top-check check-pin-order four-state four-state-netlist scan-shift select-assertion
+own-checks-layout: check-floorplan top-check check-pin-order four-state four-state-netlist scan-shift select-proof
 own-checks-signoff: flat-timing clock-skew em-check ir-split
 
 include flow/flow.mk

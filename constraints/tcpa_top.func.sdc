@@ -16,9 +16,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The select registers are written over AHB only while the array is stopped: a write while it runs or
 # waits to start gets an error response. The spine is still stopped on the first clock edge after each
 # write, and a crossbar stage loads only under run (under clear it loads constants), so no crossbar
-# register takes a value through the select lines on that edge. The assertion select_settles in
-# tcpa_regs checks the stopped spine after every change of the select in each bench run. The select
-# paths into the crossbar get two cycles for setup on this ground; hold stays on the launch edge.
+# register takes a value through the select lines on that edge. make select-proof proves by
+# k-induction that the register block never changes the select while the spine runs in the next cycle
+# (tb/formal/select_settles.sv). The select paths into the crossbar get two cycles for setup on this
+# ground; hold stays on the launch edge.
 set xbar_select_regs [get_cells {u_regs.xbar_select*}]
 set_multicycle_path 2 -setup -from $xbar_select_regs -to [get_cells {u_xbar.*}]
 set_multicycle_path 1 -hold -from $xbar_select_regs -to [get_cells {u_xbar.*}]

@@ -123,11 +123,6 @@ module tcpa_regs (
     end
   end
 
-  // The crossbar's select is written only while the array is stopped, and the spine is still stopped
-  // in the cycle after each write, so that no crossbar register loads through the select lines on the
-  // first edge after a change. The constraints give the select paths two cycles on this ground.
-  select_settles: assert property (@(posedge clk) disable iff (!rst_n) !(spine_run && xbar_select != $past(xbar_select)));
-
   // status
   logic frame_error;
 

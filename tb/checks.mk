@@ -76,28 +76,26 @@ four-state-netlist:
 	if [ $$status -ne 1 ]; then echo "four-state: bad input not caught (status $$status)"; exit 1; fi; \
 	echo "four-state: bad input caught as expected"
 
-# the assertion behind the crossbar select's two-cycle paths, seen to fail on a bad input: a copy of the
-# RTL whose registers take a select write while the array runs, in the start-stop case, which writes
-# the select while running and expects an error response. The good RTL runs every bench case with the
-# assertion on in sign-off's bench check.
-SELECT_BUILD := $(SCAN_BUILD)/select_settles
-SELECT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SELECT_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: select-assertion
-select-assertion:
-	rm -rf $(SELECT_BUILD)
-	mkdir -p $(SELECT_BUILD)/rtl
-	cp rtl/*.sv $(SELECT_BUILD)/rtl/
-	sed -i "s/locked = running | start_pending;/locked = 1'b0;/" $(SELECT_BUILD)/rtl/tcpa_regs.sv
-	! cmp -s rtl/tcpa_regs.sv $(SELECT_BUILD)/rtl/tcpa_regs.sv
-	@echo "bad input: registers that take a select write while the array runs"
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --top-module tcpa_tb -o bench --Mdir $(SELECT_BUILD)/obj -j 4 -Itb tb/select/clock_gate.sv \
-	  $(SELECT_KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SELECT_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	  $(patsubst rtl/%,$(SELECT_BUILD)/rtl/%,$(SELECT_RTL)) tb/tcpa_tb.sv > $(SELECT_BUILD)/build.log 2>&1
-	timeout 300 $(SELECT_BUILD)/obj/bench +test=startstop +period_ns=7.407 > $(SELECT_BUILD)/run.log 2>&1 || true
-	tail -n 3 $(SELECT_BUILD)/run.log
-	if grep -q 'Assertion failed in .*select_settles' $(SELECT_BUILD)/run.log; then \
-	  echo "select assertion: bad input caught as expected"; \
-	else echo "select assertion: bad input not caught"; exit 1; fi
+# proof behind the crossbar select's two-cycle paths, and a bad copy of the register block, which takes
+# a select write while the array runs, that must fail it
+FORMAL_BUILD := build/formal
+FORMAL_SOURCES := rtl/tcpa_pkg.sv rtl/tcpa_sync.sv tb/formal/select_settles.sv tb/formal/select_settles.sby
+
+.PHONY: select-proof
+select-proof:
+	rm -rf $(FORMAL_BUILD)
+	mkdir -p $(FORMAL_BUILD)/rtl $(FORMAL_BUILD)/bad
+	cp $(FORMAL_SOURCES) rtl/tcpa_regs.sv $(FORMAL_BUILD)/rtl/
+	cd $(FORMAL_BUILD)/rtl && sby -f select_settles.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	tail -n 2 $(FORMAL_BUILD)/rtl/sby.log
+	grep -q 'DONE (PASS' $(FORMAL_BUILD)/rtl/sby.log
+	cp $(FORMAL_SOURCES) $(FORMAL_BUILD)/bad/
+	sed "s/locked = running | start_pending;/locked = 1'b0;/" rtl/tcpa_regs.sv > $(FORMAL_BUILD)/bad/tcpa_regs.sv
+	! cmp -s rtl/tcpa_regs.sv $(FORMAL_BUILD)/bad/tcpa_regs.sv
+	@echo "bad input: a register block that takes a select write while the array runs"
+	cd $(FORMAL_BUILD)/bad && { sby -f select_settles.sby > sby.log 2>&1 || true; }
+	tail -n 2 $(FORMAL_BUILD)/bad/sby.log
+	if grep -q 'DONE (FAIL' $(FORMAL_BUILD)/bad/sby.log && grep -q 'failed assertion' $(FORMAL_BUILD)/bad/sby.log; then \
+	  echo "select proof: bad input caught as expected"; \
+	else echo "select proof: bad input not caught"; exit 1; fi

@@ -45,9 +45,8 @@ models=("$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/veri
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 
-# FUNCTIONAL selects the SRAM model without timing checks. Icarus has no concurrent assertions, and
-# leaves out those of the RTL.
-if ! iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -o "$out/four_state.vvp" -s four_state_tb "$here/four_state_tb.sv" \
+# FUNCTIONAL selects the SRAM model without timing checks
+if ! iverilog -g2012 -DFUNCTIONAL -o "$out/four_state.vvp" -s four_state_tb "$here/four_state_tb.sv" \
     "${sources[@]}" "${models[@]}" > "$out/compile.log" 2>&1; then
   grep -v 'sorry:' "$out/compile.log" | head -20
   echo "four-state: iverilog failed, see $out/compile.log"
