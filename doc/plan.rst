@@ -1103,6 +1103,22 @@ the flops on ``hclk``. These exceptions stand only in the flow's own
 constraints. Sign-off holds both ports constant in the functional mode and
 times every path from them in the shift mode at 40 ns.
 
+Crossbar select
+---------------
+
+The crossbar's select registers are written over AHB only while the array is
+stopped; a write while it runs or waits to start gets an error response. The
+spine's run bit follows the register block's run state two cycles later, so
+the spine is still stopped on the first clock edge after a select write, and a
+crossbar stage loads only under run (under clear it loads constants). The paths
+from the select registers into the crossbar's registers therefore carry a
+two-cycle setup exception in the functional constraints, with hold on the
+launch edge. ``make select-proof`` proves the property it rests on, that the
+register block never changes the select while the spine runs in the next
+cycle, by k-induction on the register block with every input free after one
+cycle of reset (``tb/formal/select_settles.sv``), and shows a block that takes
+a select write while the array runs failing it.
+
 SRAM read and write paths
 -------------------------
 
@@ -1115,6 +1131,14 @@ about 0.7 ns ahead of the channel registers, which adds 0.7 ns to the read
 path and takes 0.7 ns from every hold requirement. SRAM input setup is
 negative, so the earlier capture costs the write paths little. Delay cells are
 added where hold is still short after the shift.
+
+Each SRAM signal pin whose net reaches more than 40 um at global placement gets
+a buffer of its own beside the pin before repair: ``sg13g2_buf_2`` at an input,
+``sg13g2_buf_8`` at an output. The SRAM pins' limits (0.595 ns of slew at an
+input, 64 fF at an output at the slow corner) then bind only a short stub,
+whatever way the router takes the long net round the channel mouths, and the
+long wire is repaired against the standard cells' limits. The buffer adds
+about 0.15 ns to the read path.
 
 Top ports
 ---------
@@ -1148,6 +1172,11 @@ Every top output and every tile link output comes straight from a flop. Each
 top port is modelled with an ``sg13g2_buf_4`` driver and a 20 fF load. The crossing paths
 between ``clk`` and ``hclk``, and the asynchronous reset inputs, are bounded
 by a maximum delay of 7.0 ns with no hold check.
+
+The flow times the stream inputs on ``clk`` 0.3 ns later than these budgets.
+Over both levels the mean clock arrival takes in the tiles' registers, which
+the tree reaches about 0.2 ns after the top's own, and flat timing then reads
+those inputs tighter than the top's run does.
 
 Power grid and IR drop
 ======================

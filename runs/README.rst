@@ -103,12 +103,22 @@ slow Liberty.
      - 0
      - see :doc:`signoff_first`
      - 
+   * - :doc:`signoff_second` top
+     - b672e27 layout, sign-off at 8309a1a
+     - top
+     - GDS, signoff run
+     - +0.484 / 0 (shift +0.923)
+     - +0.054 at fast
+     - 0
+     - 0 markers (main rule decks)
+     - 404,330, 77.0%
 
 Release 1 was built from a clean clone of 3ddc32c with
 ``make tile-place-repair top-place-route pictures`` on 4 cores in 22 minutes of
 CPU time. The placed pictures come from it. ``tile_routed.png`` and
-``top_routed.png`` are drawn from the GDS of the rows above by
-``make pictures-routed`` (``flow/layout_picture.py``).
+``top_routed.png`` are drawn from the GDS by ``flow/layout_picture.py`` (as
+``make pictures-routed`` does): the tile's of 05a56ad and the top's of the
+b672e27 layout.
 
 The records:
 
@@ -119,6 +129,7 @@ The records:
 - :doc:`tile_route`: the tile's clock tree and detailed routing
 - :doc:`top_route`: the top's clock tree, global and detailed routing
 - :doc:`signoff_first`: the first whole sign-off runs of both levels
+- :doc:`signoff_second`: the top's second layout, with buffers at the SRAM pins, and its sign-off
 - ``signoff.csv``: the main figures of the recorded sign-off runs, written by ``signoff run --record``
 
 

@@ -17,15 +17,19 @@ clock loads the PEs and sets the crossbar. The specification is
 
 The tile is **signed off**: `signoff run signoff/tcpa_tile.toml` gave
 SIGNOFF PASS on the tile built by `make tile-final` (settings of 05a56ad,
-recorded at 7f72710). The top is **not signed off**. Its whole run on the
-layout built at de16550 leaves the misses listed in
-[signoff/pending](signoff/pending), with their figures: slew and load at a few
-SRAM pins, one setup path 2 ps short, and the checks named there. Flat timing
-over both levels misses setup by 0.19 ns inside the top. The records of these
-runs are in [runs/](runs/README.rst).
+recorded at 7f72710, passed again at de16550). The top's second layout, built
+by `make top-final` at b672e27, gave SIGNOFF PASS in a whole
+`signoff run signoff/tcpa_top.toml --record` at 8309a1a, which wrote the top's
+row of runs/signoff.csv (the run before it, without `--record`, passed every
+other check and failed `record` for want of that row). A run that compares the
+record is still to come: see the open points below. Flat timing, the clock
+arrival over both levels, the IR split and electromigration pass on that
+layout. The records are in [runs/](runs/README.rst), the last ones in
+[runs/signoff_second.rst](runs/signoff_second.rst).
 
-**RTL freeze** is declared at the commit that adds this line. The RTL is that
-of 9f019ab, unchanged by every run since. From here an RTL change needs a
+**RTL freeze** is declared at 76c5e75. The RTL is that of 9f019ab, unchanged
+by every run since (an assertion added at b672e27 was withdrawn at 8309a1a;
+runs/signoff_second.rst gives the reason). From here an RTL change needs a
 reason from a report, a review or a failing test, written in its commit and in
 runs/, and coverage is part of CI.
 
@@ -38,51 +42,72 @@ runs/, and coverage is part of CI.
 | tile outline | near 1.4:1 at 58% | 852.48 x 612.36 um core (1.392), 57.8% at the floorplan | 05a56ad, check_floorplan |
 | tile setup, routed | WNS >= 0 at slow, func and shift | +0.059 ns / +5.240 ns, TNS 0 | 7f72710, tile sign-off |
 | tile hold, routed | WNS >= 0 at fast | +0.029 ns func and shift | 7f72710, tile sign-off |
-| top setup, routed | WNS >= 0 at slow, func and shift | -0.002 ns (1 endpoint) / +0.859 ns | de16550, top sign-off |
-| top hold, routed | WNS >= 0 at fast | +0.056 ns func and shift | de16550, top sign-off |
-| flat timing, both levels | WNS >= 0 | setup -0.191 ns (TNS -1.563, 25 endpoints inside the top), +0.155 ns inside tiles, +0.978 ns tile to tile, +0.782 ns tile and spine; hold +0.029 ns | de16550, `make flat-timing` |
-| clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.144 ns, spine 0.173 ns early, SRAMs 0.630 to 0.759 ns ahead; fast: SRAMs 0.282 to 0.331 ns ahead | de16550, `make clock-skew` |
+| top setup, routed | WNS >= 0 at slow, func and shift | +0.484 ns / +0.923 ns, TNS 0 | b672e27 layout, top sign-off at 8309a1a |
+| top hold, routed | WNS >= 0 at fast | +0.054 ns func and shift (slow +0.100 ns) | b672e27 layout, top sign-off at 8309a1a |
+| top slew, load, fanout | Liberty's limits | 0 pins over | b672e27 layout, top sign-off at 8309a1a |
+| flat timing, both levels | WNS >= 0 | setup +0.155 ns (inside tiles), +1.001 ns tile to tile, +0.723 ns tile and spine, +0.160 ns inside the top; hold +0.030 ns at fast | b672e27 layout, `make flat-timing` |
+| clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.160 ns (ports 0.164 ns), spine 0.192 ns early, SRAMs 0.601 to 0.726 ns ahead; fast: SRAMs 0.270 to 0.320 ns ahead (not judged) | b672e27 layout, `make clock-skew` |
 | scan shift | every chain shifts | 10 chains (2 tile, 8 top), 0 mismatches | de16550, `make scan-shift` |
-| DRC, LVS | no violation | tile 0 and clean; top LVS clean, DRC not finished: 7 of the 9 decks ended with 0 markers, the main rule deck and the latch-up deck were still running after an hour | 7f72710 and de16550, sign-off |
-| static IR drop | 1.0% tile plus 2.0% top, 3% per rail | tile 0.038% (VSS), top 0.185% (VDD) and 0.141% (VSS), from the sign-off logs; `make ir-split` not run, since the top's report was not written | 7f72710 and de16550, sign-off |
-| power | measured on the workload | 104.1 mW at typical, tiles 9.904 mW each | de16550, top sign-off |
-| electromigration | within the technology LEF's DC limits | worst 0.845 of the limit (Metal4, top) | de16550, `make em-check` |
+| DRC, LVS | no violation | tile 0 markers and clean; top 0 markers in the main rule decks (590 rules) and clean; the kit's extra rule decks are left out at the top, as at a release | 7f72710; b672e27 layout, top sign-off at 8309a1a |
+| static IR drop | 1.0% tile plus 2.0% top, 3% per rail | VDD 0.028% + 0.160% = 0.188%, VSS 0.038% + 0.152% = 0.190% | b672e27 layout, `make ir-split` |
+| power | measured on the workload | 103.65 mW at typical, tiles 9.904 mW each | b672e27 layout, top sign-off at 8309a1a |
+| electromigration | within the technology LEF's DC limits | worst 0.851 of the limit (VSS, Metal4, top) | b672e27 layout, `make em-check` |
 | pin order | the hub's order bit for bit, south edge | 242 pins in order | flow/check_pin_order.tcl in CI |
 | channels between stacked tiles | at most 30 um | 18.9 um | check_floorplan on the top |
-| coverage | 90% of lines and branches | 100% and 100% (tile level) | 7f72710, sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | de16550 and 7f72710 |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 99.2% and 98.6% | 7f72710 and 8309a1a, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | 8309a1a and 7f72710 |
 
-Closed: every check of the tile's sign-off, the top's function, layout and
-power checks, the scan shift simulation through all ten chains, the four-state
-simulation on the RTL and the final netlist, the pin order, floorplan and
-electromigration checks. Open: the items in `signoff/pending` (the top's
-electrical and setup misses, its unfinished DRC, flat setup inside the top and
-the SRAM clock lead at the fast corner), the IR split script, which needs the
-top's finished report, and a single `make signoff` from a clean checkout, which
-has not been run end to end (each level was built by its make targets from
-synthesis, and the sign-off runs and checks were started one by one).
+Exceptions and choices that these figures rest on: the crossbar select
+registers' paths into the crossbar have two cycles for setup, on a property
+that `make select-proof` proves (doc/plan.rst, "Crossbar select"); each SRAM
+pin with a far-reaching net has a buffer beside it; the flow times the stream
+inputs 0.3 ns later than their budget; the SRAM clock lead is judged at the
+slow corner only, where it was planned (at fast it is 0.270 to 0.320 ns); the
+top's DRC runs the kit's main rule decks, and its extra decks are left out as
+a release leaves them out over 10,000 cells.
+
+Open and weak points:
+
+- The top's SIGNOFF PASS came from the recording run, in which `record` is
+  not judged; a whole run that compares the committed record has not ended
+  yet.
+- The kit's extra rule decks have not ended on the top: on the de16550 layout
+  two of them ran for hours on one core each.
+- A stricter copy of the kit's antenna deck, which counts no diode that only a
+  higher metal joins, finds one net at a cumulative ratio of 200.8 against 200
+  on the b672e27 layout (three nets, up to 215, on de16550). Sign-off's antenna
+  check and the kit's own deck pass.
+- Scan shift and the four-state simulation of the netlist were last run on the
+  de16550 layout.
+- Flat timing reads data paths about 2% slower than the top's own run on the
+  same parasitics; the cause was not traced.
 
 ## Running
 
 The test command is `make test`; CI runs `.ci/run`, which calls it. It checks
 that the committed cases equal a fresh generation by the reference model, runs
-the four-state simulation, `signoff run --only lock,design,bench,mutants,coverage`
-on both levels, takes the tile through detailed placement and its clock tree,
-runs `signoff run --early` on the placed tile and on the top's netlist, holds
-the placed tile to its floorplan and scan targets, and checks the top's written
+the four-state simulation, proves the crossbar select property
+(`make select-proof`, SymbiYosys), runs
+`signoff run --only lock,design,bench,mutants,coverage` on both levels, takes
+the tile through detailed placement and its clock tree, runs
+`signoff run --early` on the placed tile and on the top's netlist, holds the
+placed tile to its floorplan and scan targets, and checks the top's written
 pin order against the hub's order.
 
 `make signoff` builds both levels to GDS (`tile-final`, `tile-views-final`,
-`top-final`, `handoff`), runs `signoff run` on the tile and then the top, and
-then the project's own checks (`own-checks`: floorplan, pin order, four-state,
-scan shift, flat timing, clock skew, electromigration and IR split). It takes
-about three hours on four cores and is not part of CI. `make handoff` collects
-GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, constraints and the
-pin order of both levels in `build/handoff/`. `make model` runs the Murphi
-protocol models.
+`top-final`, `handoff`), runs `signoff run` on the tile while the top is
+built, then on the top while the checks that read only the layout run
+(`own-checks-layout`: floorplan, pin order, four-state on RTL and netlist,
+scan shift, select proof), and last the checks that read sign-off's output
+(`own-checks-signoff`: flat timing, clock skew, electromigration and IR
+split). It takes about four hours on this machine (four cores for the flow,
+four and eight for the two sign-off runs) and is not part of CI. `make handoff`
+collects GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF,
+constraints and the pin order of both levels in `build/handoff/`.
+`make model` runs the Murphi protocol models.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout, Python 3.11 and the IHP SG13G2 kit
-(`PDK_ROOT`). `make model` also needs Debian's `rumur`, which is not part of
-CI.
+Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.11 and
+the IHP SG13G2 kit (`PDK_ROOT`). `make model` also needs Debian's `rumur`,
+which is not part of CI.
