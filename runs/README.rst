@@ -112,6 +112,15 @@ slow Liberty.
      - 0
      - 0 markers (main rule decks)
      - 404,330, 77.0%
+   * - :doc:`signoff_second` make signoff
+     - clean clone of 8309a1a (8d4ed5c records)
+     - tile and top
+     - GDS, signoff runs, own checks
+     - tile +0.059, top +0.484 / 0
+     - tile +0.029, top +0.054 at fast
+     - 0
+     - 0 markers at both levels
+     - same layouts as the rows above
 
 Release 1 was built from a clean clone of 3ddc32c with
 ``make tile-place-repair top-place-route pictures`` on 4 cores in 22 minutes of

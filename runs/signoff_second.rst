@@ -118,6 +118,40 @@ Own checks on the same layout, with the tile's sign-off output of de16550:
 - ``make em-check``: PASS, worst 0.851 of the limit (VSS, Metal4, a segment
   held to the layer's minimum width).
 
+make signoff on a clean clone
+-----------------------------
+
+``make signoff`` ran once, from 20:01 to 23:05 (3 h 3 min, exit status 0), in a
+clean clone of 8309a1a
+with an empty build folder, on this machine beside other runs. The clone was
+fast-forwarded to 8d4ed5c while the top was being built; that commit changed
+only records and documents (``runs/signoff.csv`` with the top's recorded rows,
+``signoff/pending`` emptied, README, ``doc/plan.rst``, ``runs/``), none of
+which the flow reads. Times from the clone's build folder:
+
+- tile from synthesis to GDS and its views: 65 minutes (4 cores);
+- the tile's sign-off beside the top's build: 37 minutes, SIGNOFF PASS, 28
+  passed, record compared;
+- top from synthesis to GDS: 77 minutes (4 cores); every stage database's
+  hash equals that of the b672e27 build above, so the layout is the same;
+- the top's sign-off: 30 minutes (8 cores), beside the layout checks::
+
+      SIGNOFF PASS tcpa_top: 31 passed; not applicable: frozen, rebuilt, faults
+      PASS  record       22 of 22 items passed, 0 s
+
+- layout checks (floorplan, pin order, four-state on RTL and netlist, scan
+  shift, select proof): all pass. Scan shift on the new top: chains 0 to 5 of
+  2,553 flops, chain 6 of 2,940, chain 7 of 89 (``hclk``), tile chains of
+  1,276 and 1,275, 0 mismatches; every bad input caught.
+- checks on sign-off's output, all pass with the figures of the b672e27
+  layout above: flat timing (setup +0.155 ns, hold +0.030 ns at fast), clock
+  arrival (slow: tiles within 0.160 ns, top registers 0.192 ns ahead, SRAMs
+  0.601 to 0.726 ns ahead), electromigration (worst 0.850 of the limit) and the
+  IR split (VDD 0.188%, VSS 0.190%); every bad input caught.
+
+The top's power in this run is 103.54 mW, with the tiles counted at the
+9.887 mW of the tile's run in the same clone.
+
 Antennas across the tile's edge
 -------------------------------
 
@@ -132,3 +166,13 @@ on two GDS files, two threads, about 40 minutes each:
   (7.4, 240.2 um).
 
 Those nets stand as a weakness; they were not changed.
+
+The kit's extra rule decks
+--------------------------
+
+``signoff run signoff/tcpa_top.toml --only drc`` on the de16550 layout, with
+the extra decks on (the configuration of de16550), ran 862 rules and found 0
+markers, in 11,813 s on 8 cores; the main rule deck and the latch-up deck ran
+for over three hours on one core each. Its only failing item was the pending
+row that asked for the DRC at the time. The decks were not run on the b672e27
+layout, where the top's configuration leaves them out.

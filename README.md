@@ -15,16 +15,16 @@ clock loads the PEs and sets the crossbar. The specification is
 
 ## Status
 
-The tile is **signed off**: `signoff run signoff/tcpa_tile.toml` gave
-SIGNOFF PASS on the tile built by `make tile-final` (settings of 05a56ad,
-recorded at 7f72710, passed again at de16550). The top's second layout, built
-by `make top-final` at b672e27, gave SIGNOFF PASS in a whole
-`signoff run signoff/tcpa_top.toml --record` at 8309a1a, which wrote the top's
-row of runs/signoff.csv (the run before it, without `--record`, passed every
-other check and failed `record` for want of that row). A run that compares the
-record is still to come: see the open points below. Flat timing, the clock
-arrival over both levels, the IR split and electromigration pass on that
-layout. The records are in [runs/](runs/README.rst), the last ones in
+Both levels are **signed off**. `make signoff` on a clean clone (8309a1a,
+fast-forwarded to 8d4ed5c for records and documents only while the top was
+built; runs/signoff_second.rst) built both levels from synthesis to GDS and
+gave SIGNOFF PASS for the tile (28 checks) and for the top (31 checks, the
+record compared), and every own check passed: floorplan, pin order, four-state
+on RTL and netlist, scan shift through all ten chains, the select proof, flat
+timing, clock arrival, electromigration and the IR split. The top's layout in
+that run is the one first built at b672e27 (every stage database's hash
+equal); signoff/pending is empty. The records are in
+[runs/](runs/README.rst), the last ones in
 [runs/signoff_second.rst](runs/signoff_second.rst).
 
 **RTL freeze** is declared at 76c5e75. The RTL is that of 9f019ab, unchanged
@@ -42,16 +42,16 @@ runs/, and coverage is part of CI.
 | tile outline | near 1.4:1 at 58% | 852.48 x 612.36 um core (1.392), 57.8% at the floorplan | 05a56ad, check_floorplan |
 | tile setup, routed | WNS >= 0 at slow, func and shift | +0.059 ns / +5.240 ns, TNS 0 | 7f72710, tile sign-off |
 | tile hold, routed | WNS >= 0 at fast | +0.029 ns func and shift | 7f72710, tile sign-off |
-| top setup, routed | WNS >= 0 at slow, func and shift | +0.484 ns / +0.923 ns, TNS 0 | b672e27 layout, top sign-off at 8309a1a |
-| top hold, routed | WNS >= 0 at fast | +0.054 ns func and shift (slow +0.100 ns) | b672e27 layout, top sign-off at 8309a1a |
-| top slew, load, fanout | Liberty's limits | 0 pins over | b672e27 layout, top sign-off at 8309a1a |
-| flat timing, both levels | WNS >= 0 | setup +0.155 ns (inside tiles), +1.001 ns tile to tile, +0.723 ns tile and spine, +0.160 ns inside the top; hold +0.030 ns at fast | b672e27 layout, `make flat-timing` |
-| clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.160 ns (ports 0.164 ns), spine 0.192 ns early, SRAMs 0.601 to 0.726 ns ahead; fast: SRAMs 0.270 to 0.320 ns ahead (not judged) | b672e27 layout, `make clock-skew` |
-| scan shift | every chain shifts | 10 chains (2 tile, 8 top), 0 mismatches | de16550, `make scan-shift` |
-| DRC, LVS | no violation | tile 0 markers and clean; top 0 markers in the main rule decks (590 rules) and clean; the kit's extra rule decks are left out at the top, as at a release | 7f72710; b672e27 layout, top sign-off at 8309a1a |
-| static IR drop | 1.0% tile plus 2.0% top, 3% per rail | VDD 0.028% + 0.160% = 0.188%, VSS 0.038% + 0.152% = 0.190% | b672e27 layout, `make ir-split` |
-| power | measured on the workload | 103.65 mW at typical, tiles 9.904 mW each | b672e27 layout, top sign-off at 8309a1a |
-| electromigration | within the technology LEF's DC limits | worst 0.851 of the limit (VSS, Metal4, top) | b672e27 layout, `make em-check` |
+| top setup, routed | WNS >= 0 at slow, func and shift | +0.484 ns / +0.923 ns, TNS 0 | b672e27 layout: top sign-off at 8309a1a and in make signoff at 8d4ed5c |
+| top hold, routed | WNS >= 0 at fast | +0.054 ns func and shift (slow +0.100 ns) | b672e27 layout: top sign-off at 8309a1a and in make signoff at 8d4ed5c |
+| top slew, load, fanout | Liberty's limits | 0 pins over | b672e27 layout: top sign-off at 8309a1a and in make signoff at 8d4ed5c |
+| flat timing, both levels | WNS >= 0 | setup +0.155 ns (inside tiles), +1.001 ns tile to tile, +0.723 ns tile and spine, +0.160 ns inside the top; hold +0.030 ns at fast | b672e27 layout, `make flat-timing`, again in make signoff at 8d4ed5c |
+| clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.160 ns (ports 0.164 ns), spine 0.192 ns early, SRAMs 0.601 to 0.726 ns ahead; fast: SRAMs 0.270 to 0.320 ns ahead (not judged) | b672e27 layout, `make clock-skew`, again in make signoff at 8d4ed5c |
+| scan shift | every chain shifts | 10 chains (tile 1,276 and 1,275; top 6 x 2,553, 2,940, 89), 0 mismatches | make signoff at 8d4ed5c, `scan-shift` |
+| DRC, LVS | no violation | tile 0 markers and clean; top 0 markers in the main rule decks (590 rules) and clean; the kit's extra rule decks are left out at the top, as at a release | 7f72710; b672e27 layout: top sign-off at 8309a1a and in make signoff at 8d4ed5c |
+| static IR drop | 1.0% tile plus 2.0% top, 3% per rail | VDD 0.028% + 0.160% = 0.188%, VSS 0.038% + 0.152% = 0.190% | make signoff at 8d4ed5c, `ir-split` |
+| power | measured on the workload | 103.54 mW at typical, tiles 9.887 mW each | make signoff at 8d4ed5c, both sign-off runs |
+| electromigration | within the technology LEF's DC limits | worst 0.850 of the limit (VSS, Metal4, top) | make signoff at 8d4ed5c, `em-check` |
 | pin order | the hub's order bit for bit, south edge | 242 pins in order | flow/check_pin_order.tcl in CI |
 | channels between stacked tiles | at most 30 um | 18.9 um | check_floorplan on the top |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.2% and 98.6% | 7f72710 and 8309a1a, sign-off coverage |
@@ -68,17 +68,14 @@ a release leaves them out over 10,000 cells.
 
 Open and weak points:
 
-- The top's SIGNOFF PASS came from the recording run, in which `record` is
-  not judged; a whole run that compares the committed record has not ended
-  yet.
-- The kit's extra rule decks have not ended on the top: on the de16550 layout
-  two of them ran for hours on one core each.
+- The kit's extra rule decks were run at the top only on the de16550 layout
+  (`signoff run --only drc` with them on): 0 markers in 862 rules, in
+  11,813 s, two decks taking over three hours on one core each. They were not
+  run on the b672e27 layout.
 - A stricter copy of the kit's antenna deck, which counts no diode that only a
   higher metal joins, finds one net at a cumulative ratio of 200.8 against 200
   on the b672e27 layout (three nets, up to 215, on de16550). Sign-off's antenna
   check and the kit's own deck pass.
-- Scan shift and the four-state simulation of the netlist were last run on the
-  de16550 layout.
 - Flat timing reads data paths about 2% slower than the top's own run on the
   same parasitics; the cause was not traced.
 
@@ -100,7 +97,7 @@ built, then on the top while the checks that read only the layout run
 (`own-checks-layout`: floorplan, pin order, four-state on RTL and netlist,
 scan shift, select proof), and last the checks that read sign-off's output
 (`own-checks-signoff`: flat timing, clock skew, electromigration and IR
-split). It takes about four hours on this machine (four cores for the flow,
+split). It took 3 hours 3 minutes on this machine (four cores for the flow,
 four and eight for the two sign-off runs) and is not part of CI. `make handoff`
 collects GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF,
 constraints and the pin order of both levels in `build/handoff/`.
