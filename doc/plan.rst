@@ -603,6 +603,17 @@ freezes every stage and clear empties them.
      - 4
      - 6
 
+The buffer path bound holds for every lane word, the I and the Q half of each
+SRAM word alike. The latency of a lane word is the number of edges from the
+SRAM read edge of its word to its write into the PE FIFO, counting only the
+edges at which it can move. An edge is not counted when an earlier lane word
+of the same lane still holds the stage that the lane word waits to leave (the
+lane reader, the source stage or the destination stage), or when the stage it
+waits to enter is full and holds its ``ready`` low. The edge that loads the
+read-data register is always counted. An I half that finds the path empty
+therefore takes the four edges in the table, and the Q half behind it takes
+five, one of which is spent behind the I half and is not counted.
+
 Buffers
 =======
 
@@ -702,6 +713,14 @@ Each lane reader takes the next full half of its input buffer and reads
 into a read-data register, the first flop after the SRAM output, and a
 serializer presents I and then Q to crossbar source 6 + n. The reader sustains
 one lane word per cycle, and the half becomes empty after its last read.
+
+The reader issues a read whenever fewer than four words are in flight or
+waiting in it. Two of these words cover the read latency, and the other two
+let a lane end its block a few cycles ahead of a slower lane, which the result
+reader waits for, without stalling the input stream. The reader can read one
+word per cycle while its lane takes one every two cycles, so a word can wait in
+the reader behind earlier words even when no stage ahead of it is full. Such
+edges are left out of the buffer path latency.
 
 Result side
 -----------
@@ -1354,10 +1373,19 @@ bench-probe`` on the RTL and ``make bench-probe-netlist`` on the final
 netlists) wraps the idle run and checks inside the array. Every clock gate of
 an inactive PE must pass no edge and every ready of its four FIFOs must stay
 low while the kernel runs, and the wrapper and pipeline clocks of every busy
-PE must toggle. It also times the buffer path of lanes 0 to 2, from the read
-enable and address at the SRAM pins to the first word's write into the PE's
-input FIFO, and fails it above six cycles. The names it reads keep their RTL
-paths in the netlists, and the script that maps them stops if one is missing.
+PE must toggle. It also times the buffer path of every lane word on lanes 0 to
+2 as it is defined in the section "Crossbar", from the read enable and address
+at the SRAM pins to the write into the first PE's input FIFO, and fails any
+lane word above six edges. It places each lane word by the phase flop of the
+lane reader, the valid and ready flops of both crossbar stages and the FIFO's
+entry clocks and ``ready``. It fails when the stage occupancies disagree with
+the handshakes, when a stage flop is unknown, or when a word is in flight while
+the array is stopped. The summary of each lane gives the lane words judged,
+those excluded because they were still in flight when the kernel ended, the
+worst latency and the edges left out behind earlier lane words and at full
+stages. The names it reads keep their RTL paths in the netlists, and the script
+that maps them stops if one is missing. A copy of the RTL whose lane readers
+hold buffered words back from a free lane must fail the check.
 
 Mutants that no port shows are answered by proofs. ``make mutant-proofs``
 runs SymbiYosys (k-induction with Yices) on the original and the mutated copy

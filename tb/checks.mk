@@ -106,6 +106,9 @@ PROBE_BUILD ?= build/probe
 PROBE := tb/probe/probe.sh
 # the bad inputs change l0 PE1 alone, found by the instance path that the simulator reports
 PROBE_SITE = string site;\n  logic mutated;\n  initial begin\n    site = $$sformatf("%m");\n    mutated = site.len() >= 19 \&\& site.substr(site.len() - 19, site.len() - 1) == "dut.u_tile_l0.u_pe1";\n  end\n
+# lane readers that keep buffered words off a free lane for seven cycles after each read, while a word
+# that finds the lane free still goes straight through, so the first word of a block is on time
+PROBE_SETTLE = logic [2:0] settle;\n  always_ff @(posedge clk or negedge rst_n)\n    if (!rst_n) settle <= 3'd0;\n    else settle <= data_valid ? 3'd7 : settle - {2'd0, settle != 3'd0};\n  assign lane_valid = (word_count != 3'd0 \&\& settle == 3'd0) || data_valid;
 
 .PHONY: bench-probe bench-probe-netlist
 bench-probe:
@@ -119,6 +122,17 @@ bench-probe:
 	@echo "bad input: RTL whose wrapper gate of l0 PE1 ignores active and run"
 	status=0; $(PROBE) $(PROBE_BUILD)/bad_rtl_run rtl $(PROBE_BUILD)/bad_rtl || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "probe: bad input not caught (status $$status)"; exit 1; fi; \
+	echo "probe: bad input caught as expected"
+	rm -rf $(PROBE_BUILD)/late_rtl
+	mkdir -p $(PROBE_BUILD)/late_rtl
+	cp rtl/*.sv $(PROBE_BUILD)/late_rtl/
+	sed -i "s/^  assign lane_valid = word_count != 3'd0 || data_valid;/  $(PROBE_SETTLE)/" $(PROBE_BUILD)/late_rtl/tcpa_lane_reader.sv
+	! cmp -s rtl/tcpa_lane_reader.sv $(PROBE_BUILD)/late_rtl/tcpa_lane_reader.sv
+	@echo "bad input: RTL whose lane readers hold buffered words back from a free lane"
+	status=0; $(PROBE) $(PROBE_BUILD)/late_rtl_run rtl $(PROBE_BUILD)/late_rtl || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "probe: bad input not caught (status $$status)"; exit 1; fi; \
+	if ! grep -q '^probe FAIL lane [0-9]: [0-9]* lane words above the buffer path bound' \
+	  $(PROBE_BUILD)/late_rtl_run/simulation.log; then echo "probe: bad input failed for another reason"; exit 1; fi; \
 	echo "probe: bad input caught as expected"
 	rm -rf $(PROBE_BUILD)/no_clear
 	mkdir -p $(PROBE_BUILD)/no_clear

@@ -73,7 +73,16 @@ if [[ ! $verdict =~ $pattern ]]; then
   echo "probe: no verdict from the testbench"
   exit 2
 fi
+failed=0
 if [[ ${BASH_REMATCH[1]} -ne 0 || ${BASH_REMATCH[2]} != pass ]]; then
+  failed=1
+fi
+summary='^probe lane [0-9]+: [0-9]+ SRAM reads, [0-9]+ FIFO writes; [0-9]+ lane words judged, [0-9]+ excluded'
+if [[ $(grep -cE "$summary" "$out/simulation.log") -ne 3 ]]; then
+  echo "probe: no buffer path summary for each of the three lanes"
+  exit 2
+fi
+if [[ $failed -ne 0 ]]; then
   exit 1
 fi
 if [[ $(tail -n 2 "$out/simulation.log" | grep -c '^BENCH PASS$') -ne 1 ]]; then

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# The netlists keep every clock gate, ready flop and SRAM macro under its RTL path, flattened into one
-# escaped name inside the tile or the top, so the two forms of a name differ only in their spelling.
+# The netlists keep every clock gate, flop and SRAM macro under its RTL path, flattened into one escaped
+# name inside the tile or the top with the flop's cell type appended, so the two forms of a name differ
+# only in their spelling.
 
 import argparse
 import re
@@ -25,6 +26,17 @@ GATES = (
 LANE_TILES = ["l1", "r2", "r0"]
 EAST = 1
 
+# reader and crossbar stage flops along each lane's path
+LANE_FLOPS = [
+    ("lane_phase", "u_lane{lane}", "phase", "$_DFF_PN0_"),
+    ("source_valid", "u_xbar.g_source[{source}].u_stage", "out_valid", "$_DFFE_PN0P_"),
+    ("source_spare", "u_xbar.g_source[{source}].u_stage", "spare_valid", "$_DFFE_PN0P_"),
+    ("source_ready", "u_xbar.g_source[{source}].u_stage", "in_ready", "$_DFFE_PN0P_"),
+    ("destination_valid", "u_xbar.g_destination[{destination}].u_stage", "out_valid", "$_DFFE_PN0P_"),
+    ("destination_spare", "u_xbar.g_destination[{destination}].u_stage", "spare_valid", "$_DFFE_PN0P_"),
+    ("destination_ready", "u_xbar.g_destination[{destination}].u_stage", "in_ready", "$_DFFE_PN0P_"),
+]
+
 
 class PathError(Exception):
     pass
@@ -44,6 +56,25 @@ def macro_name(kind, instance, pin):
     return f"bench.dut.\\{instance}.u_macro .{pin}"
 
 
+def ready_name(kind, tile, pe, fifo):
+    flop = f"u_pe{pe}/u_interconnect/g_fifo[{fifo}].u_fifo/ready"
+    if kind == "rtl":
+        return tile_name(kind, tile, flop, "")
+    return tile_name(kind, tile, f"{flop}$_DFF_PN0_", "Q")
+
+
+def lane_flops(lane):
+    ports = {"lane": lane, "source": 6 + lane, "destination": TILES.index(LANE_TILES[lane])}
+    for signal, instance, flop, cell in LANE_FLOPS:
+        yield signal, instance.format(**ports), flop, cell
+
+
+def top_flop(kind, instance, flop, cell):
+    if kind == "rtl":
+        return f"bench.dut.{instance}.{flop}"
+    return f"bench.dut.\\{instance}.{flop}{cell} .Q"
+
+
 def check_netlists(top_text, tile_text):
     gates = set(re.findall(r"^\s*sg13g2_slgcp_1\s+\\(\S+)/u_cell\s", tile_text, re.M))
     listed = {f"u_pe{pe}/{gate}" for pe in range(2) for gate in GATES}
@@ -60,6 +91,10 @@ def check_netlists(top_text, tile_text):
         macro = f"\\u_ibuf{lane}.u_macro "
         if macro not in top_text:
             raise PathError(f"no SRAM macro {macro.strip()} in the top netlist")
+        for _, instance, flop, cell in lane_flops(lane):
+            name = f"\\{instance}.{flop}{cell} "
+            if name not in top_text:
+                raise PathError(f"no flop {name.strip()} in the top netlist")
     for tile in TILES:
         if not re.search(rf"^\s*tcpa_tile\s+u_tile_{tile}\s", top_text, re.M):
             raise PathError(f"no tile instance u_tile_{tile} in the top netlist")
@@ -79,11 +114,7 @@ def write_paths(kind, out):
                 name = tile_name(kind, tile, f"u_pe{pe}/{gate}/u_cell", "GCLK")
                 lines.append(f"assign gate_clock[{len(GATES) * number + index}] = {name};")
             for fifo in range(4):
-                if kind == "rtl":
-                    name = tile_name(kind, tile, f"u_pe{pe}/u_interconnect/g_fifo[{fifo}].u_fifo/ready", "")
-                else:
-                    name = tile_name(kind, tile, f"u_pe{pe}/u_interconnect/g_fifo[{fifo}].u_fifo/ready$_DFF_PN0_", "Q")
-                lines.append(f"assign fifo_ready[{4 * number + fifo}] = {name};")
+                lines.append(f"assign fifo_ready[{4 * number + fifo}] = {ready_name(kind, tile, pe, fifo)};")
     for lane, tile in enumerate(LANE_TILES):
         instance = f"u_ibuf{lane}"
         lines.append(f"assign sram_clock[{lane}] = {macro_name(kind, instance, 'B_CLK')};")
@@ -94,6 +125,9 @@ def write_paths(kind, out):
             gate = f"u_pe1/u_interconnect/g_fifo[{EAST}].u_fifo/g_entry[{entry}].u_gate/u_cell"
             lines.append(f"assign entry_clock[{2 * lane + entry}] = {tile_name(kind, tile, gate, 'GCLK')};")
         lines.append(f"assign entry_data[{16 * lane} +: 16] = bench.dut.u_tile_{tile}.spine_in_data;")
+        lines.append(f"assign entry_ready[{lane}] = {ready_name(kind, tile, 1, EAST)};")
+        for signal, instance, flop, cell in lane_flops(lane):
+            lines.append(f"assign {signal}[{lane}] = {top_flop(kind, instance, flop, cell)};")
     out.write_text("\n".join(lines) + "\n")
 
 
