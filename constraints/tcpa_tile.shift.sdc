@@ -14,8 +14,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan shift holds scan_en high, which selects the scan data of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# test modes
+# Sign-off reads this file for shift and for capture, the latter with TCPA_SCAN_CAPTURE set.
+set capture [expr {[info exists ::env(TCPA_SCAN_CAPTURE)] && $::env(TCPA_SCAN_CAPTURE)}]
+if {$capture} {
+  # Capture holds scan_en low, so every scan flop takes its functional input behind its own clock gate.
+  set_case_analysis 0 [get_ports scan_en]
+  # The top's reset synchronizer holds rst_n inactive while scan_mode is high, through shift and capture.
+  set_case_analysis 1 [get_ports rst_n]
+} else {
+  # Scan shift holds scan_en high, which selects the scan data of every flop and opens every clock gate.
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # neighbour tile at every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -18,9 +18,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan shift holds scan_en high, which selects the scan data of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-# scan_mode high holds both reset synchronizer outputs inactive, so shift never resets a scan flop
+# test modes
+# Sign-off reads this file for shift and for capture, the latter with TCPA_SCAN_CAPTURE set.
+set capture [expr {[info exists ::env(TCPA_SCAN_CAPTURE)] && $::env(TCPA_SCAN_CAPTURE)}]
+if {$capture} {
+  # Capture holds scan_en low, so every scan flop takes its functional input behind its own clock gate.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan shift holds scan_en high, which selects the scan data of every flop and opens every clock gate.
+  set_case_analysis 1 [get_ports scan_en]
+}
+# scan_mode high holds both reset synchronizer outputs inactive, so no test cycle resets a scan flop
 set_case_analysis 1 [get_ports scan_mode]
 
 # tester at every port
@@ -61,6 +69,8 @@ set_case_analysis 1 [get_ports {rst_n hresetn}]
 # acknowledge. The bound keeps the held data within one core period of its request.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# hold between asynchronous clocks has no meaning, and the handshake keeps the data stable
+# Hold between asynchronous clocks has no meaning, and the handshake keeps the data stable. In capture
+# the tester pulses clk and then hclk in a later test cycle, never both in one, so no crossing launches
+# and captures on the same edge there either; the capture testbench asserts that order.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

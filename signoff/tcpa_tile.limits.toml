@@ -15,9 +15,10 @@ modes = ["func"]
 period_ns = 7.407
 uncertainty_ns = [0.05, 0.2]
 
+# scan shift and stuck-at capture, both at the 25 MHz test clock
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 

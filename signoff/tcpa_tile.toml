@@ -17,6 +17,11 @@ sdc = ["constraints/tcpa_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/tcpa_tile.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tcpa_tile.shift.sdc"]
+vars = { TCPA_SCAN_CAPTURE = "1" }
+
 # neighbour tile budgets: outputs valid 1.2 ns after the mean clock arrival, inputs by 1.8 ns
 [[timing.port]]
 name = "*"

@@ -24,9 +24,10 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
 
+# scan shift and stuck-at capture, both at the 25 MHz test clock
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 

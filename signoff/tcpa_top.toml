@@ -30,6 +30,11 @@ sdc = ["constraints/tcpa_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tcpa_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tcpa_top.shift.sdc"]
+vars = { TCPA_SCAN_CAPTURE = "1" }
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
