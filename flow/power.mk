@@ -8,6 +8,7 @@ TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 SUPPLY_NETS ?= VDD,VSS
 
 EM_CHECK = $(PYTHON) flow/power/em_check.py --lef $(TECH_LEF) --nets $(SUPPLY_NETS)
+TILE_STRAPS = $(PYTHON) flow/power/tile_straps.py --lef $(TECH_LEF) --nets $(SUPPLY_NETS) --jobs 2
 IR_SPLIT = $(PYTHON) flow/power/ir_split.py --rails $(SUPPLY_NETS)
 
 # A bad input passes this step only when the check fails on it and prints the expected reason, so
@@ -21,18 +22,24 @@ endef
 
 .PHONY: em-check ir-split
 
-# bad inputs: the committed case with one segment over its limit, and copies of its clean part
-# with an unreadable row, an empty file, a missing file and a layer without a limit
+# bad inputs: the committed case with one segment over its limit, copies of its clean part with
+# an unreadable row, an empty file, a missing file, a layer without a limit and a strap without
+# current, and a top whose Metal5 crosses the tile with no vias
 EM_CASE := tests/cases/em_over_limit
+EM_UNFED := tests/cases/em_straps_unfed
 EM_SCRATCH := $(POWER_BUILD)/em_cases
 NO_LIMIT_LEF := $(EM_SCRATCH)/no_metal4_limit.lef
+
+# The sign-off's tile run holds the Metal4 straps at the supply, and the top's run sees them only
+# as the abstract's pins, so the straps are solved again with the tile's own layout and power.
+EM_STRAPS := $(POWER_BUILD)/em_straps
 
 em-check:
 	rm -rf $(EM_SCRATCH)
 	mkdir -p $(EM_SCRATCH)
 	cp -r $(EM_CASE) $(EM_SCRATCH)/clean
 	sed -i 's/,6\.000e-04$$/,3.000e-04/' $(EM_SCRATCH)/clean/ir/VDD.current.csv
-	$(EM_CHECK) $(EM_SCRATCH)/clean > $(POWER_BUILD)/em_clean.log || { cat $(POWER_BUILD)/em_clean.log; exit 1; }
+	$(EM_CHECK) --straps Metal4 $(EM_SCRATCH)/clean > $(POWER_BUILD)/em_clean.log || { cat $(POWER_BUILD)/em_clean.log; exit 1; }
 	$(call expect_failure,em_over_limit,$(EM_CHECK) $(EM_CASE),above its limit)
 	cp -r $(EM_SCRATCH)/clean $(EM_SCRATCH)/unread
 	echo 'Metal1,22.0000,2.5200,Metal1,30.0000' >> $(EM_SCRATCH)/unread/ir/VSS.current.csv
@@ -45,7 +52,14 @@ em-check:
 	$(call expect_failure,em_missing,$(EM_CHECK) $(EM_SCRATCH)/missing,VSS.current.csv: No such file)
 	sed '/^LAYER Metal4/,/^END Metal4/{/DCCURRENTDENSITY/d}' $(TECH_LEF) > $(NO_LIMIT_LEF)
 	$(call expect_failure,em_no_limit,$(EM_CHECK) --lef $(NO_LIMIT_LEF) $(EM_SCRATCH)/clean,Metal4: no DCCURRENTDENSITY)
+	cp -r $(EM_SCRATCH)/clean $(EM_SCRATCH)/idle
+	sed -i 's/^\(Metal4,[^,]*,[^,]*,Metal4,[^,]*,[^,]*\),.*$$/\1,0.000e+00/' $(EM_SCRATCH)/idle/ir/VSS.current.csv
+	$(call expect_failure,em_idle_strap,$(EM_CHECK) --straps Metal4 $(EM_SCRATCH)/idle,carry no current)
+	$(call expect_failure,em_unfed,$(TILE_STRAPS) --tile $(TILE_SIGNOFF_OUT) --top $(EM_UNFED) --out $(EM_SCRATCH)/unfed,no feeds on VDD)
 	$(EM_CHECK) $(TILE_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT)
+	rm -rf $(EM_STRAPS)
+	$(TILE_STRAPS) --tile $(TILE_SIGNOFF_OUT) --top $(TOP_SIGNOFF_OUT) --out $(EM_STRAPS)
+	$(EM_CHECK) --straps Metal4 $(EM_STRAPS)/tile $(EM_STRAPS)/top/*
 
 # bad inputs: the committed top report with one rail over its share, a budget below the sum of
 # the clean pair, a rail that neither level reports, a missing report and a report of the wrong level

@@ -22,6 +22,8 @@ ORIENTATIONS = {
 NET_ATTRIBUTES = {"USE", "SOURCE", "FIXEDBUMP", "ORIGINAL", "PATTERN", "ESTCAP", "WEIGHT", "PROPERTY", "VOLTAGE"}
 TOLERANCE = 1e-4
 BUCKET = 20.0
+# in mA; a wire that is itself a source shows solver noise near 1e-12 mA
+CARRIED = 1e-6
 
 
 class Failure(Exception):
@@ -304,8 +306,17 @@ class Wiring:
         self.wires = Grid()
         self.vias = Grid()
         self.via_origins = defaultdict(list)
+        self.shapes = defaultdict(list)
+        self.shape_grid = Grid()
         self.wire_count = 0
         self.via_count = 0
+
+    # special wires alone, without the metal of the vias
+    def add_shape(self, layer, rect):
+        self.wires.add(layer, rect, None)
+        self.shape_grid.add(layer, rect, len(self.shapes[layer]))
+        self.shapes[layer].append(rect)
+        self.wire_count += 1
 
 
 def def_sections(path, names):
@@ -402,8 +413,7 @@ def read_special_net(words, net, shapes, scale, path):
             if len(fields) != 8 or [fields[0], fields[3], fields[4], fields[7]] != ["(", ")", "(", ")"]:
                 raise Failure(f"DEF {path}: RECT {' '.join(words[index + 2:index + 11])} is not read")
             x0, y0, x1, y1 = (number(field, f"DEF {path} RECT") / scale for field in (fields[1], fields[2], fields[5], fields[6]))
-            net.wires.add(words[index + 2], (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), None)
-            net.wire_count += 1
+            net.add_shape(words[index + 2], (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
             index += 11
         elif word == "+" and following in ("POLYGON", "VIA"):
             raise Failure(f"DEF {path}: special net {following} statements are not read")
@@ -421,8 +431,7 @@ def read_special_net(words, net, shapes, scale, path):
                     rect = (x - half, min(last[1], y), x + half, max(last[1], y))
                 else:
                     raise Failure(f"DEF {path}: diagonal special wire on {layer}")
-                net.wires.add(layer, rect, None)
-                net.wire_count += 1
+                net.add_shape(layer, rect)
             last = (x, y)
             index = close + 1
         elif word in shapes and last is not None:
@@ -500,7 +509,7 @@ def via_cuts(net, cut, layers, points):
     return via.shape.cuts, via.shape.cut_area
 
 
-def check_net(tech, net_name, csv_path, wiring, worst, failures):
+def check_net(tech, net_name, csv_path, wiring, worst, failures, carried):
     try:
         handle = open(csv_path, newline="")
     except OSError as error:
@@ -521,7 +530,7 @@ def check_net(tech, net_name, csv_path, wiring, worst, failures):
             if not row:
                 continue
             try:
-                check_row(tech, net_name, row, wiring, worst, failures)
+                check_row(tech, net_name, row, wiring, worst, failures, carried)
             except Failure as error:
                 unread.append(f"{csv_path}:{line}: {error}")
             rows += 1
@@ -533,7 +542,7 @@ def check_net(tech, net_name, csv_path, wiring, worst, failures):
     return rows
 
 
-def check_row(tech, net_name, row, wiring, worst, failures):
+def check_row(tech, net_name, row, wiring, worst, failures, carried):
     if len(row) != len(HEADER):
         raise Failure(f"{len(row)} fields, not {len(HEADER)}")
     layer0, layer1 = row[0].strip(), row[3].strip()
@@ -545,6 +554,8 @@ def check_row(tech, net_name, row, wiring, worst, failures):
             raise Failure(f"{layer} is not a routing layer of the technology LEF")
 
     if layer0 == layer1:
+        if current > CARRIED:
+            carried.append((layer0, (x0 + x1) / 2, (y0 + y1) / 2))
         layer = tech.layers[layer0]
         width, bounded = wire_width(tech, wiring, layer0, x0, y0, x1, y1)
         if width is None:
@@ -588,6 +599,15 @@ def check_row(tech, net_name, row, wiring, worst, failures):
         failures.append(f"{net_name} {name}: above its limit ({ratio:.3f} times), {text}")
 
 
+# special wires on the layer that hold no segment with current
+def idle_shapes(wiring, layer, carried):
+    fed = set()
+    for name, x, y in carried:
+        if name == layer:
+            fed.update(index for _, index in wiring.shape_grid.holding(layer, x, y))
+    return [rect for index, rect in enumerate(wiring.shapes.get(layer, [])) if index not in fed]
+
+
 def nets_of(folder, named):
     found = set()
     for suffix in (".current.csv", ".voltage.csv"):
@@ -600,8 +620,10 @@ def main(argv=None):
     parser.add_argument("folders", nargs="+", help="sign-off output folders")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--nets", default="VDD,VSS", help="supply nets every folder must have")
+    parser.add_argument("--straps", default="", help="routing layers on which every special wire must carry current")
     arguments = parser.parse_args(argv)
     named = [net for net in arguments.nets.split(",") if net]
+    straps = [layer for layer in arguments.straps.split(",") if layer]
 
     failures = []
     try:
@@ -610,7 +632,11 @@ def main(argv=None):
         print(f"FAIL {error}")
         print("electromigration check FAILED")
         return 1
+    for layer in straps:
+        if layer not in tech.layers or tech.layers[layer].kind != "ROUTING":
+            failures.append(f"{layer} is not a routing layer of the technology LEF")
 
+    overall = None
     for folder in map(Path, arguments.folders):
         print(f"{folder}")
         if not (folder / "ir").is_dir():
@@ -627,12 +653,29 @@ def main(argv=None):
             if net not in wiring:
                 failures.append(f"{folder}: {net} has no special wiring in the DEF")
                 continue
-            rows = check_net(tech, net, folder / "ir" / f"{net}.current.csv", wiring[net], worst, failures)
+            carried = []
+            rows = check_net(tech, net, folder / "ir" / f"{net}.current.csv", wiring[net], worst, failures, carried)
             print(f"  {net}: {rows} rows, {wiring[net].wire_count} wires and {wiring[net].via_count} vias in the DEF")
+            for layer in straps:
+                shapes = wiring[net].shapes.get(layer, [])
+                idle = idle_shapes(wiring[net], layer, carried)
+                if not shapes:
+                    failures.append(f"{folder} {net} {layer}: no special wires")
+                elif idle:
+                    x0, y0, x1, y1 = idle[0]
+                    failures.append(f"{folder} {net} {layer}: {len(idle)} of {len(shapes)} special wires carry no current, "
+                                    f"the first from ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
+                else:
+                    print(f"  {net}: {len(shapes)} of {len(shapes)} special wires on {layer} carry current")
         for (net, layer), entry in sorted(worst.items(), key=lambda item: (item[0][0], tech.order.index(item[0][1]))):
             held = f", {entry.bounded} held to the layer minimum or one cut" if entry.bounded else ""
             rows = f"{entry.rows} row{'s' if entry.rows > 1 else ''}"
             print(f"  {net:<6} {layer:<10} worst {entry.ratio:8.4f}  {entry.text} ({rows}{held})")
+            if overall is None or entry.ratio > overall[0]:
+                overall = (entry.ratio, f"{folder} {net} {layer}")
+
+    if overall is not None:
+        print(f"worst {overall[0]:.4f} of the limit, {overall[1]}")
 
     for failure in failures:
         print(f"FAIL {failure}")
