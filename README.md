@@ -124,16 +124,29 @@ Open and weak points:
 
 ## Hand-off
 
-`make handoff` collects in `build/handoff/` for both levels the GDS, LEF,
-Liberty at slow, typical and fast, the final netlist, sign-off's SPEF of each
-extraction corner, the SDCs that sign-off reads (under `signoff/`) and SDCs
-with every budget as a plain number, one for each mode and corner, written
-from the final database by `flow/handoff/write_sdc.tcl`. The final database
-must time alike to 1 ps under both. The top's pin order is a table
-(`pin_order.txt`: index, pin, direction, edge, x, layer). `make
-handoff-check` times the top's slow and fast Liberty in a chip wrapper
-against the specification's port budgets (runs/handoff_views.rst). The
-integration notes are [doc/integration.rst](doc/integration.rst).
+`make handoff` removes `build/handoff/` and writes it again for both levels:
+the GDS, the final netlist, sign-off's SPEF of each extraction corner, the
+SDCs that sign-off reads (under `signoff/`), the LEF with the antenna figures
+of its signal pins (checked by `make handoff-lef-antenna`), Liberty at slow,
+typical and fast, and SDCs with every budget as a plain number, one for each
+mode and corner. The top's pin order is a table (`pin_order.txt`: index, pin,
+direction, edge, x, layer).
+
+`flow/handoff/write_sdc.tcl` writes the plain SDCs from the final database
+into `build/handoff_sdc/` for the modes `func`, `shift` and `capture`; capture
+reads the shift SDC with `TCPA_SCAN_CAPTURE=1`, as sign-off does. The final
+database must time alike to 1 ps under a plain SDC and the one it came from.
+The tile's Liberty serves every mode. The top has two views per corner:
+`tcpa_top_<corner>.lib` goes with the `func` SDCs, and
+`tcpa_top_shift_<corner>.lib` with the `shift` and `capture` SDCs.
+
+`MANIFEST` gives the commit the folder was made at, says when the working tree
+had uncommitted changes, and lists the SHA-256 of every file in the format of
+`sha256sum`, so `sha256sum -c MANIFEST` in the folder checks it, as `make
+handoff` does after writing. `make handoff-check` times the top's slow and
+fast Liberty in a chip wrapper against the specification's port budgets
+(runs/handoff_views.rst). The integration notes are
+[doc/integration.rst](doc/integration.rst).
 
 ## Running
 
