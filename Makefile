@@ -29,21 +29,23 @@ signoff-function:
 	$(SIGNOFF) run signoff/tcpa_tile.toml --only lock,design,bench,mutants,coverage
 
 # every level to GDS from a clean checkout, then sign-off at every level (tile first) and the project's
-# own checks; outside CI. The tile's sign-off runs while the top is built, and the checks on the layout
-# alone while the top's sign-off runs; those that read sign-off's reports come last.
+# own checks; outside CI. The tile's sign-off runs while the top is built, and its extraction gives the
+# tile's views, which the top's sign-off reads. The checks on the layout alone run beside the top's
+# sign-off, and the top's views and the checks that read sign-off's reports come last.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 8
 
 signoff:
-	$(MAKE) --no-print-directory tile-final tile-views-final
+	$(MAKE) --no-print-directory tile-final
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile > $(SIGNOFF_OUT)/signoff-tile.out 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory top-final top-views || status=1; \
+	$(MAKE) --no-print-directory top-final || status=1; \
 	wait $$tile || tile_status=1; \
 	tail -n 60 $(SIGNOFF_OUT)/signoff-tile.out; \
 	if [ $$status -ne 0 ]; then exit 1; fi; \
+	$(MAKE) --no-print-directory tile-views-final || exit 1; \
 	status=$${tile_status:-0}; \
 	$(MAKE) --no-print-directory -k own-checks-layout > $(SIGNOFF_OUT)/own-checks-layout.out 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory signoff-top SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) || status=1; \
@@ -77,10 +79,13 @@ drc-full-top:
 own-checks: own-checks-layout own-checks-signoff
 own-checks-layout: check-floorplan top-check check-pin-order four-state four-state-netlist scan-shift select-proof \
   mutant-proofs bench-probe bench-probe-netlist antenna-strict cell-classes
-own-checks-signoff: flat-timing clock-skew em-check ir-split handoff-sdc handoff handoff-check power-idle
+own-checks-signoff: flat-timing clock-skew boundary-check em-check ir-split handoff-sdc handoff handoff-check \
+  handoff-lef-antenna power-idle
 
 include flow/flow.mk
+include flow/views.mk
 include flow/handoff.mk
+include flow/handoff/view_check.mk
 include flow/power.mk
 include tb/checks.mk
 include tb/formal/formal.mk

@@ -131,3 +131,69 @@ clock-skew:
 	$(PYTHON) flow/flat/judge.py late-tile $(FLAT_BUILD)/late_tile >> $(FLAT_BUILD)/skew.txt || status=1; \
 	cat $(FLAT_BUILD)/skew.txt; \
 	exit $$status
+
+# tile-boundary paths as the top's sign-off reads them, with the tiles' views, against flat timing
+# A view may read at most 20 ps more slack than flat timing and at most 0.1 ns less, on every pin of
+# every tile, in every mode at slow and fast.
+BOUNDARY_BUILD := $(FLAT_BUILD)/boundary
+BOUNDARY_VIEWS ?= $(FLOW_BUILD)/tcpa_tile_views_final
+BOUNDARY_SESSIONS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
+boundary_sdc = constraints/tcpa_top.$(if $(filter capture,$(1)),shift,$(1)).sdc
+boundary_capture = $(if $(filter capture,$(1)),1,0)
+
+# kind, mode, corner, tile view, output
+define boundary_session
+	mkdir -p $(BOUNDARY_BUILD) $(BOUNDARY_BAD)
+	TCPA_SCAN_CAPTURE=$(call boundary_capture,$(2)) BOUNDARY_KIND=$(1) BOUNDARY_MODE=$(2) BOUNDARY_CORNER=$(3) \
+	BOUNDARY_STDCELL_LIB=$(FLAT_STDCELL_$(3)) BOUNDARY_SRAM_LIB=$(FLAT_SRAM_$(3)) \
+	BOUNDARY_TILE_NETLIST=$(FLAT_TILE_NETLIST) BOUNDARY_TILE_LIB=$(4) BOUNDARY_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	BOUNDARY_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) BOUNDARY_TILE_SPEF=$(FLAT_TILE_SPEF_$(3)) \
+	BOUNDARY_SDC=$(call boundary_sdc,$(2)) BOUNDARY_OUT=$(5) \
+	$(STA) -no_init -no_splash -exit flow/flat/boundary.tcl > $(5).log 2>&1 || { tail -n 5 $(5).log; exit 1; }
+endef
+
+define boundary_rules
+$(BOUNDARY_BUILD)/flat_$(1)_$(2).tsv: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_TILE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2)) \
+  $(FLAT_STDCELL_$(2)) $(FLAT_SRAM_$(2)) $(call boundary_sdc,$(1)) flow/flat/boundary.tcl
+	$(call boundary_session,flat,$(1),$(2),,$$@)
+
+$(BOUNDARY_BUILD)/views_$(1)_$(2).tsv: $(BOUNDARY_VIEWS)/tcpa_tile_$(2).lib $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(2)) \
+  $(FLAT_STDCELL_$(2)) $(FLAT_SRAM_$(2)) $(call boundary_sdc,$(1)) flow/flat/boundary.tcl
+	$(call boundary_session,views,$(1),$(2),$(BOUNDARY_VIEWS)/tcpa_tile_$(2).lib,$$@)
+endef
+
+$(foreach mode,func shift capture,$(foreach corner,slow fast,$(eval $(call boundary_rules,$(mode),$(corner)))))
+
+# bad input: the slow view with the setup of north_in_data[0] 50 ps shorter, so the view reads 50 ps
+# more slack than flat timing on that pin of every tile
+BOUNDARY_BAD := $(BOUNDARY_BUILD)/bad
+
+$(BOUNDARY_BAD)/tcpa_tile_slow.lib: $(BOUNDARY_VIEWS)/tcpa_tile_slow.lib
+	mkdir -p $(@D)
+	perl -pe '$$pin = $$1 if /^\s*pin\("([^"]+)"\)/; $$setup = /setup_rising/ if /timing_type/;' \
+	  -e 's/(-?\d+\.\d+)/sprintf("%.5f", $$1 - 0.05)/ge if $$pin eq "north_in_data[0]" && $$setup && /^\s*(values\(|")/' \
+	  $< > $@
+	! cmp -s $< $@
+
+$(BOUNDARY_BAD)/views_func_slow.tsv: $(BOUNDARY_BAD)/tcpa_tile_slow.lib $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_slow) \
+  flow/flat/boundary.tcl
+	$(call boundary_session,views,func,slow,$<,$@)
+
+.PHONY: boundary-check
+boundary-check: $(foreach session,$(BOUNDARY_SESSIONS),$(BOUNDARY_BUILD)/flat_$(session).tsv \
+  $(BOUNDARY_BUILD)/views_$(session).tsv) $(BOUNDARY_BAD)/views_func_slow.tsv
+	status=0; \
+	for session in $(BOUNDARY_SESSIONS); do \
+	  $(PYTHON) flow/flat/boundary_compare.py $$session $(BOUNDARY_BUILD)/views_$$session.tsv \
+	    $(BOUNDARY_BUILD)/flat_$$session.tsv > $(BOUNDARY_BUILD)/$$session.compared || status=1; \
+	  grep -v '^FAIL' $(BOUNDARY_BUILD)/$$session.compared || true; \
+	done; \
+	exit $$status
+
+	status=0; $(PYTHON) flow/flat/boundary_compare.py bad $(BOUNDARY_BAD)/views_func_slow.tsv \
+	  $(BOUNDARY_BUILD)/flat_func_slow.tsv > $(BOUNDARY_BAD)/compared 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'FAIL bad setup u_tile_[lr][0-2]/north_in_data\[0\]' $(BOUNDARY_BAD)/compared; then \
+	  cat $(BOUNDARY_BAD)/compared; echo "boundary-check: bad input not caught (status $$status)"; exit 1; \
+	fi; \
+	grep 'FAIL bad setup' $(BOUNDARY_BAD)/compared | head -n 3; \
+	echo "boundary-check: bad input caught as expected"

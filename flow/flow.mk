@@ -84,7 +84,6 @@ tile-check: $(TILE)/place.done
 # clock-to-output. The top reads these until the tile is routed.
 TILE_VIEWS := $(FLOW_BUILD)/tcpa_tile_views
 TILE_TREE_VIEWS := $(FLOW_BUILD)/tcpa_tile_views_cts
-TILE_FINAL_VIEWS := $(FLOW_BUILD)/tcpa_tile_views_final
 TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/3_place.odb
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
@@ -213,25 +212,8 @@ top-global-route: $(TOP)/global_route.done
 top-route: $(TOP)/route.done
 top-final: $(TOP)/final.done
 
-# top views, one corner a session
-TOP_VIEWS := $(FLOW_BUILD)/tcpa_top_views
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 
-$(TOP_VIEWS)/views.done: $(TOP)/final.done $(TILE_FINAL_VIEWS)/views.done $(FLOW_ROOT)/flow/lib/top_views.tcl \
-  $(FLOW_ROOT)/flow/lib/corner_parasitics.tcl $(FLOW_ROOT)/flow/lib/top_view_supplies.tcl
-	mkdir -p $(TOP_VIEWS)
-	for corner in slow_1p08V_125C:slow_1p08V_125C:slow typ_1p20V_25C:typ_1p20V_25C:typ fast_1p32V_m40C:fast_1p32V_m55C:fast; do \
-	  name=$${corner##*:}; cells=$${corner%%:*}; sram=$${corner#*:}; sram=$${sram%%:*}; \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TCPA_VIEW_DB=$(TOP_RESULTS)/6_final.odb \
-	  TCPA_VIEW_SPEF=$(TOP_RESULTS)/6_final.spef TCPA_VIEW_DIR=$(TOP_VIEWS) TCPA_VIEW_CORNER=$$name \
-	  TCPA_VIEW_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_$$cells.lib TCPA_VIEW_SRAM_LIB=$(SRAM_LIB)_$$sram.lib \
-	  TCPA_VIEW_TILE_LIB=$(TILE_FINAL_VIEWS)/tcpa_tile_$$name.lib \
-	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/lib/top_views.tcl > $(TOP_VIEWS)/$$name.log 2>&1 || exit 1; \
-	done
-	touch $@
-
-.PHONY: top-views
-top-views: $(TOP_VIEWS)/views.done
 
 top-check: $(TOP)/place.done
 	TCPA_LEVEL=tcpa_top TCPA_PLACED=$(TOP_RESULTS)/3_place.odb TCPA_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb \
@@ -325,14 +307,6 @@ $(TILE_TREE_VIEWS)/views.done: $(TILE)/cts.done $(FLOW_ROOT)/flow/lib/tile_views
 .PHONY: tile-views-cts
 tile-views-cts: $(TILE_TREE_VIEWS)/views.done
 
-# hand-off views of the routed tile, with its extracted parasitics; sign-off of the top reads these
-$(TILE_FINAL_VIEWS)/views.done: $(TILE)/final.done $(FLOW_ROOT)/flow/lib/tile_views.tcl \
-  $(FLOW_ROOT)/flow/lib/corner_parasitics.tcl
-	$(call tile_views,$(TILE_RESULTS)/6_final.odb,$(TILE_FINAL_VIEWS),1,$(TILE_RESULTS)/6_final.spef)
-	touch $@
-
-.PHONY: tile-views-final
-tile-views-final: $(TILE_FINAL_VIEWS)/views.done
 
 # early sign-off on what CI builds: the tile after global placement, and the top's netlist with the
 # tile as a black box, so that neither waits for the tile's views

@@ -9,13 +9,13 @@ tcpa_tile,cell_area_um2,347715
 tcpa_tile,core_area_um2,522025
 tcpa_tile,die_area_um2,534421
 tcpa_tile,excepted_endpoints,0
-tcpa_tile,exceptions,2
+tcpa_tile,exceptions,4
 tcpa_tile,hold_slack_ns,0.029058
 tcpa_tile,period_ns,7.407
 tcpa_tile,power_mw,9.88715
 tcpa_tile,setup_slack_ns,0.059026
 tcpa_tile,synth_cells,17166
-tcpa_tile,timed_endpoints,11222
+tcpa_tile,timed_endpoints,16532
 tcpa_tile,wire_length_um,900790
 tcpa_top,bench_cycles,1009
 tcpa_top,bench_in_beats_per_cycle,1
@@ -26,8 +26,8 @@ tcpa_top,bench_window_start_ns,8706.9
 tcpa_top,cell_area_um2,404432
 tcpa_top,core_area_um2,5.68892e+06
 tcpa_top,die_area_um2,5.77334e+06
-tcpa_top,excepted_endpoints,3258
-tcpa_top,exceptions,17
+tcpa_top,excepted_endpoints,4176
+tcpa_top,exceptions,18
 tcpa_top,hold_slack_ns,0.054096
 tcpa_top,max_delays_ns,7
 tcpa_top,multicycles,3
@@ -35,5 +35,5 @@ tcpa_top,period_ns,7.407
 tcpa_top,power_mw,103.542
 tcpa_top,setup_slack_ns,0.485755
 tcpa_top,synth_cells,18074
-tcpa_top,timed_endpoints,15477
+tcpa_top,timed_endpoints,22748
 tcpa_top,wire_length_um,1.94895e+06

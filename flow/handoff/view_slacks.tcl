@@ -1,0 +1,71 @@
+# worst setup and hold slack at every signal port of a top view in the chip wrapper, one mode and corner
+foreach lib $::env(TCPA_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(TCPA_WRAPPER)
+link_design tcpa_chip
+
+# hand-off SDC of the mode and corner
+# Exceptions on the block's inner cells and pins are left out, since the view has none. The derates
+# stay: they reach the drivers at the ports and the view's clock-to-output arcs, as in sign-off.
+set file [open $::env(TCPA_SDC)]
+set text [read $file]
+close $file
+set command ""
+set applied 0
+set dropped {}
+foreach line [split $text \n] {
+  append command $line \n
+  if {![info complete $command]} {
+    continue
+  }
+  set body [string trim $command]
+  set command ""
+  if {$body eq "" || [string index $body 0] eq "#"} {
+    continue
+  }
+  set name [lindex [regexp -inline {^\S+} $body] 0]
+  if {[regexp {get_cells|get_pins} $body]} {
+    lappend dropped $name
+    continue
+  }
+  uplevel #0 $body
+  incr applied
+}
+if {[string trim $command] ne ""} {
+  error "$::env(TCPA_SDC): incomplete command at end of file"
+}
+puts "$::env(TCPA_SDC): $applied commands applied, [llength $dropped] left out ([lsort -unique $dropped])"
+# The arcs start at the clock pin and carry the block's own tree, so the wrapper's clock is propagated
+# with no tree of its own.
+set_propagated_clock [all_clocks]
+
+proc slack_ns {port side} {
+  set ends [find_timing_paths -[expr {[get_property $port direction] eq "input" ? "from" : "to"}] $port \
+    -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return -
+  }
+  return [format %.4f [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]]
+}
+
+set table [open $::env(TCPA_SLACKS) w]
+set constrained 0
+foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
+  set direction [get_property $port direction]
+  if {$direction ni {input output}} {
+    continue
+  }
+  set setup [slack_ns $port max]
+  set hold [slack_ns $port min]
+  if {$setup ne "-" || $hold ne "-"} {
+    incr constrained
+  }
+  puts $table [format "%-20s %-6s %10s %10s" [get_full_name $port] $direction $setup $hold]
+}
+close $table
+if {!$constrained} {
+  puts "no port is timed"
+  exit 1
+}
+puts "$constrained ports timed"
