@@ -22,13 +22,18 @@ foreach lib [setting TCPA_MODEL_LIBS] {
 read_db [setting TCPA_MODEL_DB]
 
 # parasitics of the corner
-# Sign-off's own extraction is already of the corner; the flow's nominal one is scaled to it.
-if {[setting TCPA_MODEL_SPEF_NOMINAL 0]} {
-  source [file dirname [info script]]/corner_parasitics.tcl
-  read_corner_spef [setting TCPA_MODEL_SPEF] $corner $out
-} else {
-  read_spef [setting TCPA_MODEL_SPEF]
+# Sign-off's own extraction is already of the corner; the flow's nominal one is scaled to it. The
+# timer takes a port load that changes after the parasitics are read only once they are read again,
+# so every change of load is followed by this.
+source [file dirname [info script]]/corner_parasitics.tcl
+proc read_parasitics {} {
+  if {[setting TCPA_MODEL_SPEF_NOMINAL 0]} {
+    read_corner_spef [setting TCPA_MODEL_SPEF] $::corner $::out
+  } else {
+    read_spef [setting TCPA_MODEL_SPEF]
+  }
 }
+read_parasitics
 
 # pin list and skeleton
 # Clocks have no driving cell, since write_timing_model would count it into every arc. Each port
@@ -113,6 +118,7 @@ puts "[clock format [clock seconds] -format %T] timing the checks"
 # checks at input pins
 # setup = period - slack with the data launched at the clock pin's edge, hold = -slack
 set_load 0 [get_ports $outputs]
+read_parasitics
 foreach clock_slew $clock_slews {
   set_input_transition $clock_slew [get_ports $clocks]
   foreach data_slew $data_slews {
@@ -140,10 +146,11 @@ foreach clock_slew $clock_slews {
 puts "[clock format [clock seconds] -format %T] timing the outputs"
 # late = period - slack, early = slack, with the output delay at zero
 set_input_transition [lindex $data_slews 0] [get_ports $inputs]
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew [get_ports $clocks]
-  foreach load $loads {
-    set_load $load [get_ports $outputs]
+foreach load $loads {
+  set_load $load [get_ports $outputs]
+  read_parasitics
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports $clocks]
     foreach port $outputs {
       foreach clock $clocks {
         foreach edge {rise fall} {
@@ -160,7 +167,6 @@ foreach clock_slew $clock_slews {
     }
   }
 }
-set_load 0 [get_ports $outputs]
 
 # clock tree paths: earliest and latest arrival at the registers on port paths
 # Startpoints and endpoints of every port path are taken, macros left out.
@@ -254,6 +260,7 @@ if {$driver ne "none"} {
     }
   }
   set_load [setting TCPA_MODEL_PORT_LOAD] [get_ports $outputs]
+  read_parasitics
   puts $arcs "port_load\t[setting TCPA_MODEL_PORT_LOAD]"
   foreach port $outputs {
     foreach clock $clocks {
