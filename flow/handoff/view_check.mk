@@ -55,7 +55,8 @@ handoff-check: $(foreach session,$(HANDOFF_VIEW_SESSIONS),$(HANDOFF_VIEW_CHECK)/
 	grep '^FAIL bad s_axis' $(HANDOFF_VIEW_BAD)/compared; \
 	echo "handoff-check: bad input caught as expected"
 
-	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "delay" && $$2 == "m_axis_tvalid" { $$8 = sprintf("%.5f", $$8 - 0.1) } { print }' \
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "delay" && $$2 == "m_axis_tvalid" { $$8 = sprintf("%.5f", $$8 - 0.1) } \
+	  $$1 == "driven_delay" && $$2 == "m_axis_tvalid" { $$6 = sprintf("%.5f", $$6 - 0.1) } { print }' \
 	  $(TOP_VIEWS)/tcpa_top_slow/arcs.tsv > $(HANDOFF_VIEW_BAD)/arcs.tsv
 	! cmp -s $(TOP_VIEWS)/tcpa_top_slow/arcs.tsv $(HANDOFF_VIEW_BAD)/arcs.tsv
 	@echo "bad input: slow arcs with the early path to m_axis_tvalid 0.1 ns shorter than the late one"

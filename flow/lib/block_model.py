@@ -11,6 +11,7 @@ PIN = re.compile(r'^(\s*)pin\("([^"]+)"\)\s*\{\s*$')
 TIMING = re.compile(r'^\s*timing\(\)\s*\{\s*$')
 TEMPLATE = re.compile(r'^\s*lu_table_template\(')
 CELL = re.compile(r'^\s*cell\s*\(')
+CAPACITANCE = re.compile(r'^(\s*capacitance\s*:\s*)[0-9.]+;\s*$')
 
 
 class ModelError(Exception):
@@ -377,6 +378,7 @@ def write(args):
     depth = 0
     skip_depth = None
     pin_stack = []
+    output = False
     placed_templates = False
     spread = [0.0, None]
     for line in skeleton:
@@ -398,6 +400,13 @@ def write(args):
         match = PIN.match(line)
         if match:
             pin_stack.append((match.group(2), depth + 1, match.group(1) + "  "))
+            output = False
+        if pin_stack and re.match(r"\s*direction\s*:\s*output\s*;", line):
+            output = True
+        # The clock-to-output tables already hold the block's own net behind an output, so its pin
+        # loads the chip's net with nothing.
+        if pin_stack and output and CAPACITANCE.match(line):
+            line = CAPACITANCE.sub(r"\g<1>0.0000;", line)
         depth += opened - closed
         if pin_stack and depth < pin_stack[-1][1]:
             name, _, indent = pin_stack.pop()
