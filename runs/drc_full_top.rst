@@ -1,0 +1,32 @@
+The top's DRC with the kit's extra rule decks
+=============================================
+
+The top's sign-off leaves the kit's extra rule decks out, as a release does
+above 10,000 cells, and runs the main decks alone (590 rules). ``make
+drc-full-top`` runs sign-off's DRC check alone on a copy of the top's
+configuration with ``extra_rules = true``. Before release 1.1 it had never
+ended: at release 1.0 it ran on three cores and was stopped after all six
+extra decks had ended with 0 markers, before the check's verdict.
+
+The run
+-------
+
+``make drc-full-top DRC_FULL_CORES=8`` ran at 1cd0edd on the released top
+layout, whose stage databases were equal to the hashes of release 1.0, on
+eight cores beside the other work of the session. It ended with a verdict.
+
+.. code-block:: none
+
+   drc: PASS, 0 violations, 862 KLayout rules (main and extra decks)
+   run time 6,584 s on 8 cores
+
+The layout did not change in release 1.1: the top's stage databases of the
+release run are equal to those of release 1.0 (runs/release_1.1.rst), so this
+verdict holds for release 1.1.
+
+Not checked
+-----------
+
+The run's log was kept in the build folder of a machine that has since been
+replaced, so only the verdict line and the run time above were kept. The run
+was not repeated on the layout of the release 1.1 run, which is the same.
