@@ -88,6 +88,7 @@ include flow/handoff.mk
 include flow/handoff/view_check.mk
 include flow/power.mk
 include tb/checks.mk
+include tb/capture/capture.mk
 include tb/formal/formal.mk
 include flow/flat.mk
 include flow/antenna.mk

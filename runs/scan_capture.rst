@@ -1,0 +1,95 @@
+Scan capture, timed and simulated
+=================================
+
+Release 1.0 signed off the full-scan target on shift alone. Capture
+(``scan_mode`` 1, ``scan_en`` 0) clocks every scan flop's functional input at
+the 25 MHz test clock. The reset synchronizers stay held by ``scan_mode``, and
+the paths between ``clk`` and ``hclk``, whose hold both timed modes declare
+false, matter once the tester pulses both clocks.
+
+Protocol
+--------
+
+The tester loads every chain with ``scan_en`` high and both clocks running
+together, as in shift. It then holds ``scan_en`` low and gives one pulse of
+``clk`` and, in a later test cycle, one pulse of ``hclk``. It never pulses both
+in one cycle, and then unloads. Because no crossing launches and captures on
+the same edge, the hold between the clocks stays false in capture too. The
+top's shift SDC says so beside the exception, and the capture testbench
+asserts it.
+
+Timing
+------
+
+Both levels' sign-off configurations gained the mode ``capture``, which reads
+the shift SDC with ``TCPA_SCAN_CAPTURE=1``: ``scan_en`` low by case analysis,
+at the tile also ``rst_n`` high (the top's synchronizer holds it under
+``scan_mode``). No path failed, so the layout did not change.
+
+.. list-table:: Capture in the release 1.1 run (ns)
+   :header-rows: 1
+
+   * - level
+     - setup, slow
+     - hold, fast
+     - hold, slow
+   * - tile
+     - +5.239
+     - +0.029
+     - +0.154
+   * - top
+     - +0.923 (``u_ahb.req_address`` to ``u_regs.ack_rdata``, the 7 ns bound)
+     - +0.054
+     - +0.101
+
+Simulation
+----------
+
+``make capture-sim`` (``tb/capture/``) simulates the final netlists in Icarus
+with the kit's cell models. Each pattern loads a random state through every
+chain, holds random values on the primary inputs and fills all eight SRAMs
+alike, then gives the capture pulses of the protocol and unloads. A second
+simulation of the RTL with the same state, inputs, SRAM contents and pulses
+gives the reference. Each netlist flop is mapped to its RTL register bit
+through the RTL's net names after Yosys's ``proc``. Every captured bit is
+compared.
+
+.. code-block:: none
+
+   capture: tcpa_tile: 2551 scan flops, 2 chains, 100 patterns, 255100 bits compared, 0 mismatches, 0 unknown, 0 unmapped flops, 132804 netlist test cycles in 414 s, pass
+   capture: tcpa_top: 18347 scan flops, 8 chains, 100 patterns, 1834700 bits compared, 0 mismatches, 0 unknown, 0 unmapped flops, 305960 netlist test cycles in 11371 s, pass
+   capture: no ATPG tool is installed here, so no fault coverage is given; the patterns are random
+
+Of the compared bits, 20,877 (tile) and 157,926 (top) took a new value in
+the capture cycle. The run took 203 minutes on four cores, outside ``make
+signoff``, on the final netlists of this build. Their databases equal the
+release run's.
+
+Bad inputs:
+
+- A tile netlist in which the functional inputs of ``cfg_data_q[3]`` and
+  ``cfg_data_q[6]`` are swapped fails with 10 mismatches in 6 patterns.
+- A top run that pulses ``clk`` and ``hclk`` in the same capture cycle fails
+  on the protocol assertion in both simulations.
+
+Not covered
+-----------
+
+- No fault coverage is given, since no ATPG tool is installed. Over the 100
+  patterns, 1,291 of the tile's 2,551 flops and 8,546 of the top's 18,345
+  register bits never took a new value: the instruction words, register
+  files, link select and loop registers, and at the top the address
+  generator, crossbar select and configuration registers. Those flops sit
+  behind clock gates that open only on a matching configuration write, so
+  for them only the hold of their value is checked.
+- Each PE's ``pc`` is drawn from 0 to 17 only. Above 17 the RTL reads
+  ``instr_words`` out of range and gives X, where the netlist's multiplexer
+  gives a word. ``u_ahb.state``, which synthesis encodes one-hot in five
+  flops, is drawn from its five legal states only.
+- Bits with no scan flop are held unknown in the reference, and none reached
+  a compared bit: ``d_instr`` bits 0 to 6 of every PE, which synthesis
+  removed, and ``u_result_reader.read_address`` bits 0 to 22 and 31, which
+  it merged. An ``if`` on an unknown takes a branch in simulation, so a held
+  unknown bit could in principle steer the reference unseen.
+- The simulation has zero delay. Capture timing is the sign-off mode above,
+  and the primary outputs are not strobed.
