@@ -19,9 +19,11 @@ sections "Top ports" and "Integration notes". Timing budgets, uncertainty and
 the floorplan are given in the Aedicule-TCPA specification. This document
 gives what the chip needs beside them, and every figure names the run that
 made it. The layout behind the figures is the one with the antenna stage
-before fill, signed off at 5b42a14 (tile) and at 51757dd (top). Its views and
-sign-off reports are read here, together with the project's own checks that
-followed at 51757dd, each named by its make target.
+before fill, signed off at 5b42a14 (tile) and at 51757dd (top) and again,
+unchanged, by the release 1.1 run. Figures that name no run come from that
+run's sign-off and own checks, each named by its make target. The views, the
+antenna data, the capture mode and the hand-off folder are those of release
+1.1.
 
 Outline and placement
 =====================
@@ -190,6 +192,22 @@ The strips of the outline that the obstruction leaves open (1.3 um on the
 west, 6.6 um on the east and 7.3 um on the north) are not meant for routing
 either, and the chip keeps its wires outside the outline.
 
+Antenna data
+============
+
+Every signal pin of the LEF carries the antenna figures of the macro's net
+behind it, taken from the final database: ``ANTENNAGATEAREA`` (the gates that
+the net reaches inside the macro, the tiles' and SRAMs' pins by their own
+LEF figures), ``ANTENNADIFFAREA`` (the diffusion of the driving cell or the
+port diode) and ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` on
+each layer. Every data and control input has a diode at the pin. Its
+remaining cumulative ratio on Metal4 is about 40,140 or more against a limit
+of 40,308. ``clk`` and ``hclk`` have no diode, and their limit is 200.
+``clk`` leaves 50.8 (73.7 um2 of Metal4 at its gate area). ``hclk`` reads
+269.5 before any chip wire when its partial areas are summed, although
+the check on the database, which orders the metal by layer, leaves 67.3.
+Run record "Antenna data in both LEFs" gives the figures and the checks.
+
 Supplies
 ========
 
@@ -347,14 +365,36 @@ The two clocks are asynchronous to each other (Aedicule-TCPA interface,
 section "Clocks and resets"), and every crossing between them lies inside the
 macro.
 
+The views' ``min_clock_tree_path`` and ``max_clock_tree_path`` are the
+earliest and latest arrival at the macro's port registers from the pin, with
+the derates, shifted to a pin driven by ``sg13g2_buf_4`` (section "Corners and
+views"). They are tabled against the clock slew at the pin. Read at the slew
+that that driver gives, and with the driver's own delay added, they give the
+arrivals below.
+
+.. list-table:: Earliest and latest arrival at the port registers behind ``sg13g2_buf_4`` (block model of the release 1.1 run)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``clk``
+     - ``hclk``
+   * - slow
+     - 2.884 to 3.553 ns
+     - 1.087 to 1.304 ns
+   * - typical
+     - 1.781 to 2.193 ns
+     - 0.671 to 0.806 ns
+   * - fast
+     - 1.192 to 1.461 ns
+     - 0.442 to 0.532 ns
+
 The setup margin to quote for the macro is that of flat timing over both
 levels at the slow corner, +0.419 ns between registers inside the tiles and
-+0.318 ns overall (own checks at 51757dd, ``make flat-timing``). The top's
-sign-off times the tiles through their Liberty views, which leave out the
-clock slew at the tile's clock pin and the derates inside the tile, while the
-flat run times the real clock tree, slew and derates on the paths across the
-tile boundary (run record "Flat timing against the sign-off runs", section
-"Margin for the hand-off").
++0.318 ns overall (``make flat-timing``). The top's sign-off times the tiles
+through their views, which now read every path across the tile boundary
+within 20 ps above and 0.1 ns below flat timing in every mode (``make
+boundary-check``), so its +0.486 ns no longer rests on an optimistic view.
 
 Corners and views
 =================
@@ -384,8 +424,8 @@ Corners and views
      - min RC
      - ``tcpa_top_fast.lib``
 
-Sign-off timed the functional mode and the shift mode at all three corners
-and held setup and hold to zero slack at each. Both modes carry 5%
+Sign-off timed the functional, shift and capture modes at all three corners
+and held setup and hold to zero slack at each. All modes carry 5%
 on-chip variation, early 0.95 and late 1.05, on cell and net delays. The
 clock uncertainties are those of the Aedicule-TCPA specification, table
 "Clocks and uncertainty". The typical corner gives power, IR drop and clock
@@ -397,13 +437,43 @@ the nominal capacitance times 1.12 and 0.88. Wire capacitance came to
 363.9 pF at slow, 324.9 pF at typical and 285.9 pF at fast (sign-off at
 51757dd).
 
-The Liberty views are written by ``write_timing_model`` from the routed top
-with propagated clocks, one session per corner, with the tile's views and the
-SRAM's Liberty of that corner. They carry no derate, so the chip's timing
-applies its own. They read the flow's nominal extraction of the routed top
-with its capacitance scaled as in sign-off's corners, by 1.12 at slow and 0.88
-at fast, and the tile's views are written from the tile's extraction in the
-same way.
+The Liberty views are generated by ``flow/lib/block_model.py`` (their first
+line says so) from tables that ``flow/lib/block_model.tcl`` times port by
+port in OpenSTA on the final top, with sign-off's extraction of that corner,
+the tile's views and the SRAM's Liberty of that corner, and sign-off's 5%
+derates. Each input carries setup and hold tables against each clock over the
+clock slew at the clock pin and the data slew at the pin, and each output a
+clock-to-output table over clock slew and load. The checks carry the derates
+(late data and early clock for setup, the reverse for hold). The
+clock-to-output arcs carry none, because the chip's timing derates a macro's
+delay arcs as it does a cell's, so the chip must apply its own 5% derates to
+the macro's cell delays, as sign-off did. ``min_clock_tree_path`` and
+``max_clock_tree_path`` give the earliest and latest arrival at the registers
+on port paths, with the derates.
+
+The tables are timed from an ideal slew at each pin, and then shifted so
+that behind the specification's port driver (``sg13g2_buf_4``, input slew 0)
+and into 20 fF at each output, as sign-off's SDC sets them, they give sign-off's
+timing exactly, although a lumped pin cannot show how the long clock nets
+behind the pins (0.19 pF on ``clk`` at slow) shield that driver. A different
+driver or load is read from the tables' slopes.
+
+.. list-table:: Views for each mode
+   :header-rows: 1
+   :widths: 30 70
+
+   * - SDC of the hand-off
+     - View
+   * - ``tcpa_top.func.<corner>.sdc``
+     - ``tcpa_top_<corner>.lib`` (``scan_en`` and ``scan_mode`` held low)
+   * - ``tcpa_top.shift.<corner>.sdc``, ``tcpa_top.capture.<corner>.sdc``
+     - ``tcpa_top_shift_<corner>.lib`` (``scan_en`` and ``scan_mode`` high,
+       both resets inactive)
+
+``make handoff-check`` times the slow and fast views of both modes in a chip
+wrapper under the hand-off SDCs and compares each port group's worst setup
+and hold slack with sign-off's (run record "Timing views against sign-off and
+flat timing").
 
 Scan
 ====
@@ -465,10 +535,20 @@ check drove ``scan_in`` a quarter period before each rising edge and read
 ``scan_out`` three quarters of a period after it, with both clocks in phase
 and the functional inputs at 0.
 
-Of the test modes only shift has been simulated. Capture (``scan_mode`` 1, ``scan_en`` 0) is
-timed in neither sign-off mode, and no test patterns have been generated. The
-chains are stitched by the flow after placement and ``scan_out`` is 0 in the
-RTL, so any scan work uses the final netlist.
+Capture holds ``scan_en`` low with ``scan_mode`` high and both resets
+inactive. After a load the tester gives one pulse of ``clk`` and then, in a
+later test cycle, one pulse of ``hclk``, and then unloads. It must never pulse
+both clocks in one test cycle. The hold between the two clocks is declared
+false in every mode, and it holds in capture only because no crossing
+launches and captures on the same edge. Sign-off timed capture at the 25 MHz
+test clock: setup +0.923 ns at slow and hold +0.054 ns at fast at the top.
+``make capture-sim`` loaded 100 random states into each level's final
+netlist, captured by this protocol and unloaded. Every captured bit equalled
+the RTL's next state from the same state and inputs (1,834,700 bits at the
+top, 0 mismatches; run record "Scan capture, timed and simulated"). No ATPG
+tool is installed, so no test patterns exist and no fault coverage is given.
+The chains are stitched by the flow after placement and ``scan_out`` is 0 in
+the RTL, so any scan work uses the final netlist.
 
 Power
 =====
@@ -522,41 +602,35 @@ Limits and open points
 ======================
 
 * The top's sign-off runs the kit's main rule decks only (590 rules,
-  0 markers, sign-off at 51757dd), while the tile's runs the main and extra
-  decks (862 rules, 0 markers, sign-off at 5b42a14). The top's DRC with the
-  kit's extra decks (``make drc-full-top``) ended all six extra decks with
-  0 markers but was stopped before its verdict; the release 1.0 record gives
-  the details.
-* The tile's Liberty views leave out the clock slew at the tile's clock pin
-  and the on-chip variation derates inside the tile, so the top's sign-off
-  reads the paths across the tile boundary optimistically. Flat timing covers
-  those paths (section "Clocks").
+  0 markers), while the tile's runs the main and extra decks (862 rules,
+  0 markers). ``make drc-full-top`` ran the top with the extra decks on the
+  released layout, which release 1.1 keeps, and ended with 0 violations in
+  862 rules (run record "The top's DRC with the kit's extra rule decks").
+* The views are exact for ``sg13g2_buf_4`` at the pins and 20 fF at the
+  outputs. Another driver or load is read from the tables' slopes, which were
+  timed from ideal ramps. Their clock-to-output arcs carry no derate, so the
+  chip must derate the macro's cell delays by 5% early and late, as sign-off
+  did.
 * The tile's Liberty views keep ``VDD`` and ``VSS`` as plain input pins,
   because the top's sign-off reads them. Only the top's views give them as
   ``pg_pin``.
-* The top's Liberty views give ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` on ``clk`` as 2.226 ns and 1.145 ns at slow
-  (1.395 ns and 0.779 ns at typical, 0.941 ns and 0.564 ns at fast, rising
-  edge), the minimum above the maximum and both below sign-off's mean arrival
-  of 3.211 ns. On ``hclk`` they are 0.883 ns and 0.981 ns at slow, against
-  1.165 ns. A chip tree must be balanced on the arrivals in section "Clocks",
-  not on these values. The cause was not traced.
 * Sign-off, flat timing and the views read the flow's platform copy of the
   standard-cell Liberty. The kit's later revision gives input pins a
   capacitance range, whose upper end OpenSTA takes on the late side, so every
   data path times slower with it. Which revision is the more accurate was not
   judged.
-* Sign-off's antenna check passes at both levels, and a stricter copy of the
-  kit's deck gives 0 markers on both GDS (own checks at 51757dd,
-  ``make antenna-strict``). The LEF carries no antenna figures
-  (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``) on its pins, so the chip's
-  antenna check sees nothing behind them.
-* The electromigration check holds segments inside macro pin shapes to the
-  layer's minimum width, which is pessimistic, and checks the tile's Metal4
-  straps at neither level.
+* ``hclk`` has no antenna diode at the top. Read as a cumulative sum of the
+  LEF's partial areas, its net inside the macro already exceeds the Metal4
+  ratio of 200 (269.5), although the layer-ordered check on the database
+  leaves 67.3 (section "Antenna data").
+* The top's electromigration run reads the tiles' Metal4 pin shapes as wires
+  of the layer's minimum width and gives 0.850 of the limit there. Solved on
+  the tile's own layout, the straps reach 0.126 at most (run record
+  "Electromigration on the tile's Metal4 straps").
 * No chip-level run has used the abstract. Pin access at the south edge, the
   join to the TopMetal2 straps, the chip's IR drop and its DRC across the
   macro's edge are untried.
 * The array's power in the idle run was not measured as a whole, and a
-  stopped array was not measured. Scan capture (``scan_mode`` 1, ``scan_en``
-  0) is neither timed nor simulated, and no test patterns exist.
+  stopped array was not measured. The capture simulation uses random
+  patterns. No ATPG tool is installed, so no test patterns exist and no
+  fault coverage is given.
