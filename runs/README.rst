@@ -148,6 +148,15 @@ slow Liberty.
      - 0
      - see the record
      - same layouts as the two rows above
+   * - :doc:`release_1.1`
+     - clean clone of fe19ac9
+     - tile and top
+     - GDS, signoff runs with --release, own checks, hand-off
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - same layouts as release 1.0
 
 Release 1 was built from a clean clone of 3ddc32c with
 ``make tile-place-repair top-place-route pictures`` on 4 cores in 22 minutes of
@@ -173,6 +182,12 @@ The records:
 - :doc:`idle_pes`: the idle run, the probe testbench, the buffer path and idle power
 - :doc:`handoff_views`: the hand-off SDCs and the top's Liberty against the port budgets
 - :doc:`release_1.0`: release 1.0, its runs, layouts and hand-off
+- :doc:`em_straps`: electromigration on the tile's Metal4 straps at both levels
+- :doc:`drc_full_top`: the top's DRC with the kit's extra rule decks, to a verdict
+- :doc:`lef_antenna`: antenna figures on every signal pin of both LEFs
+- :doc:`scan_capture`: the capture mode, its protocol and the capture simulation of both netlists
+- :doc:`timing_views`: views with sign-off's derates, against sign-off and flat timing
+- :doc:`release_1.1`: release 1.1, its run and the comparison with release 1.0
 - ``signoff.csv``: the main figures of the recorded sign-off runs, written by ``signoff run --record``
 
 

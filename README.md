@@ -15,21 +15,26 @@ clock loads the PEs and sets the crossbar. The specification is
 
 ## Status
 
-**Release 1.0** is d93bfbe, tagged `v1.0`. Both levels are **signed off**
-on the layouts that the antenna stage before fill leaves
-(runs/antenna_eco.rst). `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of e643b4d (fast-forwarded to 51757dd, records only, before any
-sign-off step) built both levels from synthesis to GDS in 3 hours 31 minutes
-and gave SIGNOFF PASS with the release bars for the tile (29 checks) and the
-top (31 checks), each with its record compared, and every own check passed.
-Its placed, routed and final databases equal those of this machine's build,
-and signoff/pending is empty. The release record is
-[runs/release_1.0.rst](runs/release_1.0.rst).
+**Release 1.1** is built from fe19ac9 and keeps release 1.0's layouts: every
+stage database of its release run equals release 1.0's. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of fe19ac9 gave SIGNOFF PASS with
+the release bars for the tile (28 checks) and the top (30 checks), each with
+its record compared. The lock check has nothing to compare in that clone and
+passes in CI. The release record, with the comparison against release 1.0, is
+[runs/release_1.1.rst](runs/release_1.1.rst). The own checks of that run are
+given there.
 
-The figures below come from the runs on this machine's build of the same
-layouts: `signoff run --record` of the tile at 5b42a14 (SIGNOFF PASS, 28
-checks) and of the top at 51757dd (SIGNOFF PASS, 30 checks), and the own
-checks after them at 51757dd. The release run gave every one of them again.
+The figures below come from that run unless the row names another.
+
+### Releases
+
+Releases are named by their commit. Release 1.0 has no tag in the
+repository.
+
+| release | commit | what changed |
+|---|---|---|
+| 1.0 | d93bfbe | both levels signed off on the layouts with the antenna stage before fill (runs/release_1.0.rst) |
+| 1.1 | fe19ac9 (built), with its record in the commit that adds runs/release_1.1.rst | layouts unchanged. Timing views that carry sign-off's derates, clock slew and measured clock tree paths, checked against sign-off and flat timing. A shift view of the top's own. Antenna figures in both LEFs. A capture mode timed at both levels and a capture simulation of both netlists. A hand-off folder written afresh with a manifest. The tile's Metal4 straps covered by the EM check. The buffer path judged on every lane word. The top's DRC with the extra decks run to a verdict (runs/release_1.1.rst) |
 
 **RTL freeze** is declared at 76c5e75. The RTL is that of 9f019ab, unchanged
 by every run since. From here an RTL change needs a reason from a report, a
@@ -40,24 +45,27 @@ part of CI.
 |---|---|---|---|
 | throughput | 12 MACs per cycle | 12.000 | 9f019ab and later, bench run workload |
 | input and result streams | 1 beat per cycle each | 1.000, 1.000 | 9f019ab and later, bench run workload |
-| crossbar latencies | neighbour 1, spine at most 4, buffer path at most 6 | 1 (inside and across tiles), 3; buffer path 4 on lanes 0 to 2, timed at the SRAM pins | 5bb121c, bench run crossbar; e643b4d, `make bench-probe` on RTL and `bench-probe-netlist` on the final netlists |
+| crossbar latencies | neighbour 1, spine at most 4, buffer path at most 6 | 1 (inside and across tiles), 3; buffer path at most 4 edges on every lane word of lanes 0 to 2 (256 each), timed at the SRAM pins | 5bb121c, bench run crossbar; release 1.1 run, `make bench-probe` on RTL and `bench-probe-netlist` on the final netlists (runs/idle_pes.rst, doc/plan.rst "Crossbar") |
 | idle PEs | clocks stopped, ready held at 0 | 6 inactive PEs: 0 gated clock edges and ready low over 2,118 cycles; every busy PE's clocks toggle | e643b4d, `make bench-probe` and `bench-probe-netlist` (runs/idle_pes.rst) |
 | tile size | about 16,000 cells | 15,927 logic cells, 21,903 placed | 5b42a14, tile sign-off |
 | outlines | goals of the specification | tile 534,421 um2 (at most 535,000), top 5,773,340 um2 (at most 5,780,000) | 5b42a14 and 51757dd, sign-off goals |
 | tile outline | near 1.4:1 at 58% | 852.48 x 612.36 um core (1.392), 57.8% at the floorplan | 05a56ad, check_floorplan |
-| tile setup, routed | WNS >= 0 at slow, func and shift | +0.059 ns / +5.239 ns, TNS 0 | 5b42a14, tile sign-off |
-| tile hold, routed | WNS >= 0 at fast | +0.029 ns func and shift | 5b42a14, tile sign-off |
-| top setup, routed | WNS >= 0 at slow, func and shift | +0.486 ns / +0.923 ns, TNS 0 | 51757dd, top sign-off |
-| top hold, routed | WNS >= 0 at fast | +0.054 ns func and shift (slow +0.101 ns) | 51757dd, top sign-off |
+| tile setup, routed | WNS >= 0 at slow, func, shift and capture | +0.059 ns / +5.239 ns / +5.239 ns, TNS 0 | release 1.1 run, tile sign-off |
+| tile hold, routed | WNS >= 0 at fast | +0.029 ns func, shift and capture | release 1.1 run, tile sign-off |
+| top setup, routed | WNS >= 0 at slow, func, shift and capture | +0.486 ns / +0.923 ns / +0.923 ns, TNS 0 | release 1.1 run, top sign-off |
+| top hold, routed | WNS >= 0 at fast | +0.054 ns func, shift and capture (slow +0.101 ns) | release 1.1 run, top sign-off |
 | top slew, load, fanout | Liberty's limits | 0 pins over | 51757dd, top sign-off |
 | flat timing, both levels | WNS >= 0 | setup +0.318 ns overall: +0.419 ns inside tiles, +1.195 ns tile to tile, +0.910 ns tile and spine, +0.318 ns inside the top; hold +0.054 ns at fast (+0.060 ns inside tiles) | 51757dd, `make flat-timing` |
 | clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.160 ns (ports 0.164 ns), spine 0.193 ns early, SRAMs 0.601 to 0.727 ns ahead; fast: SRAMs 0.271 to 0.321 ns ahead (not judged) | 51757dd, `make clock-skew` |
 | scan shift | every chain shifts | 10 chains (tile 1,276 and 1,275; top 6 x 2,553, 2,940, 89), 0 mismatches | 51757dd, `scan-shift` |
-| DRC, LVS | no violation | tile 0 markers (main and extra decks) and clean; top 0 markers in the main rule decks (590 rules) and clean; top with the kit's extra decks: all six extra decks 0 markers (runs/release_1.0.rst), the run's verdict not reached | 5b42a14 and 51757dd, sign-off; `make drc-full-top` from 00:29 |
-| antenna | the kit's rules | sign-off's check 0 nets at both levels; the stricter deck 0 markers on both GDS (the tile without its diodes: 228) | 51757dd, sign-off and `make antenna-strict` |
+| scan capture | simulated on the final netlists, at least 100 patterns per level | tile 2,551 flops and top 18,347 flops, 100 random patterns each, 0 mismatches in 255,100 and 1,834,700 bits; no fault coverage (no ATPG tool) | 55d3294 on the release 1.1 layouts, `make capture-sim` (runs/scan_capture.rst) |
+| timing views | at most sign-off's slack (10 ps) and at most 0.1 ns below, every port group, func and shift, slow and fast | every group within 0.1 ps of sign-off (66 rows), every port within 0.1 ps | release 1.1 layouts, `make handoff-check` (runs/timing_views.rst) |
+| tile boundary in the top's sign-off | at most 20 ps above flat timing and 0.1 ns below, every tile pin | every tile pin -67.9 to +17.4 ps, func, shift and capture at slow and fast | release 1.1 layouts, `make boundary-check` (runs/timing_views.rst) |
+| DRC, LVS | no violation | tile 0 markers (main and extra decks) and clean; top 0 markers in the main rule decks (590 rules) and clean; top with the kit's extra decks 0 violations in 862 rules | release 1.1 run, sign-off; `make drc-full-top` on 8 cores at 1cd0edd, 6,584 s (runs/drc_full_top.rst) |
+| antenna | the kit's rules | sign-off's check 0 nets at both levels; the stricter deck 0 markers on both GDS; both LEFs carry the antenna figures of every signal pin | release 1.1 run, sign-off and `make antenna-strict`; release 1.1 layouts, `make handoff-lef-antenna` (runs/lef_antenna.rst) |
 | static IR drop | 1.0% tile plus 2.0% top, 3% per rail | VDD 0.028% + 0.160% = 0.188%, VSS 0.038% + 0.152% = 0.190% | 51757dd, `ir-split` |
 | power | measured on the workload | 103.54 mW at typical, tiles 9.887 mW each; in the idle kernel a tile with both PEs inactive 1.37 mW | 51757dd, both sign-off runs; `make power-idle` |
-| electromigration | within the technology LEF's DC limits | worst 0.850 of the limit (VSS, Metal4, top) | 51757dd, `em-check` |
+| electromigration | within the technology LEF's DC limits | worst 0.850 of the limit (VSS, Metal4, top, a tile pin shape held to minimum width); tile Metal4 straps solved on the tile's layout 0.126 (tile feed) and 0.025 (top feed) | release 1.1 layouts, `em-check` (runs/em_straps.rst) |
 | pin order | the hub's order bit for bit, south edge | 242 pins in order, written as a table | flow/check_pin_order.tcl in CI |
 | channels between stacked tiles | at most 30 um | 18.9 um | check_floorplan on the top |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.2% and 98.6% | 5b42a14 and 51757dd, sign-off coverage |
@@ -76,51 +84,43 @@ decks run by `make drc-full-top`.
 The hierarchy's setup margin for hand-off is the flat figure: +0.419 ns
 register to register inside the tiles and +0.318 ns over the whole array
 (runs/flat_vs_top.rst). The tile's own +0.059 ns is its port budget toward a
-neighbour, and those paths read +1.195 ns flat. The top's +0.486 ns rests on
-the tile's views, which still leave out the clock slew at the tile's pin and
-the derates inside the tile, so it reads the tile boundary optimistically by
-up to 0.36 ns.
+neighbour, and those paths read +1.195 ns flat. The top's +0.486 ns is timed
+with the tile's views of release 1.1, which read every path across a tile
+boundary within 20 ps above and 0.1 ns below flat timing.
 
 Open and weak points:
 
-- The top's run with the kit's extra rule decks (`make drc-full-top`, three
-  cores) took longer than the session: all six extra decks ended with
-  0 markers, the longest after 14,969 s, but the run was stopped while it
-  repeated the main decks, so it gave no verdict. The main decks give 0
-  markers in every sign-off run of this layout.
+- `hclk` has no antenna diode at the top. Summed from the LEF's partial
+  areas, its net inside the macro reads a cumulative ratio of 269.5 against
+  the Metal4 limit of 200 before any chip wire, although the layer-ordered
+  check on the database leaves 67.3 (runs/lef_antenna.rst). A diode changes
+  the layout and is left for a later release.
+- The top's views are exact behind `sg13g2_buf_4` and into 20 fF, the
+  specification's port driver and load. Other drivers and loads read the
+  tables' slopes, timed from ideal ramps (runs/timing_views.rst).
 - Mutants 16, 18 and 108 of the top still survive sign-off's own mutant run,
   which judges the bench at the ports. Mutant 18 is caught by the probe
   testbench, and 16 and 108 are proved equivalent at the outputs of their
   scopes (108 under an assumption that `run_after_clear` proves of the
   register block). The mutant bars pass without them.
-- The tile's Liberty views leave out the clock slew at the tile's clock pin
-  and the OCV derates inside the tile, so the top's own sign-off reads the
-  tile boundary up to 0.36 ns optimistically; flat timing covers those paths.
-  The views' `min_clock_tree_path` exceeds `max_clock_tree_path` and neither
-  is the measured arrival, so a chip tree must be balanced on the arrivals
-  that doc/integration.rst gives. The views carry no derates, and
-  `make handoff-check` reads up to 0.7 ns more slack than sign-off.
 - Flat timing and sign-off read the flow's platform copy of the standard-cell
   Liberty. The kit's later revision gives input pins a capacitance range and
   times every data path 2 to 4.5% slower; with it, flat timing read +0.155 ns
   inside the tiles on the previous layout (runs/flat_vs_top.rst).
 - The top's registers lead the tiles' mean clock arrival by 0.193 ns at slow,
   against the script's 0.2 ns.
-- Scan capture (scan_mode 1, scan_en 0) is neither timed by a sign-off mode nor
-  simulated, and there are no test patterns.
+- The capture simulation uses random patterns. No ATPG tool is installed, so
+  there are no test patterns and no fault coverage is given.
 - The tile's views keep VDD and VSS as plain pins, because the top's sign-off
-  reads them; the top's views give them as power pins. Neither LEF carries
-  antenna data for its pins, and no chip-level run has joined the supply
-  straps.
-- The buffer-path bound of 6 cycles is judged on the first word of each lane,
-  and lane 3 feeds no PE FIFO in the idle kernel. The array's power in the
-  idle kernel was not measured as a whole, since the top's power run counts
-  each tile with its own sign-off figure.
-- About four fifths of the hold delay cells lift paths that already met hold
-  up to the 0.1 ns repair margin (runs/cell_classes.rst).
-- The EM check holds segments inside macro pin shapes to the layer's minimum
-  width, which is pessimistic, and checks the tile's Metal4 straps at neither
-  level.
+  reads them; the top's views give them as power pins. No chip-level run has
+  joined the supply straps.
+- The top's EM figure of 0.850 is a tile pin shape that the top's run holds
+  to the layer's minimum width; the straps solved on the tile's own layout
+  reach 0.126. The current that the top's grid passes across a tile's straps
+  is not solved.
+- Lane 3 feeds no PE FIFO in the idle kernel, so its buffer path is not
+  judged. The array's power in the idle kernel was not measured as a whole,
+  since the top's power run counts each tile with its own sign-off figure.
 
 ## Hand-off
 
@@ -143,9 +143,14 @@ The tile's Liberty serves every mode. The top has two views per corner:
 `MANIFEST` gives the commit the folder was made at, says when the working tree
 had uncommitted changes, and lists the SHA-256 of every file in the format of
 `sha256sum`, so `sha256sum -c MANIFEST` in the folder checks it, as `make
-handoff` does after writing. `make handoff-check` times the top's slow and
-fast Liberty in a chip wrapper against the specification's port budgets
-(runs/handoff_views.rst). The integration notes are
+handoff` does after writing.
+
+The views come from `flow/lib/block_model.tcl` and `flow/lib/block_model.py`,
+which time every port in OpenSTA with sign-off's extraction and derates
+(runs/timing_views.rst). `make handoff-check` times the top's slow and fast
+views of both modes in a chip wrapper under the hand-off SDCs and compares
+every port group with sign-off, and `make boundary-check` compares every tile
+pin in the top's sign-off netlist with flat timing. The integration notes are
 [doc/integration.rst](doc/integration.rst).
 
 ## Running
@@ -161,18 +166,22 @@ takes the tile through detailed placement and its clock tree, runs
 placed tile to its floorplan and scan targets, and checks the top's pin order
 against the hub's order.
 
-`make signoff` builds both levels to GDS (`tile-final`, `tile-views-final`,
-`top-final`, `top-views`), runs `signoff run` on the tile while the top is
-built, then on the top while the checks that read only the layout run
+`make signoff` builds the tile to GDS (`tile-final`), runs `signoff run` on
+the tile while the top is built (`top-final`), writes the tile's views from
+the tile's sign-off extraction (`tile-views-final`), then runs `signoff run`
+on the top while the checks that read only the layout run
 (`own-checks-layout`: floorplan, pin order, four-state on RTL and netlist,
 scan shift, select and mutant proofs, the probe on RTL and netlists, the
 stricter antenna deck, placed cells by class), and last the checks that read
-sign-off's output (`own-checks-signoff`: flat timing, clock skew,
-electromigration, IR split, the hand-off and its view check, idle power).
+sign-off's output (`own-checks-signoff`: flat timing, clock skew, the tile
+boundary, electromigration, IR split, the hand-off with the top's views, its
+view check and the LEF antenna data, idle power).
 `SIGNOFF_FLAGS=--release` gives sign-off's release bars and `--record`
-rewrites runs/signoff.csv. It is not part of CI. `make drc-full-top` runs the
-top's DRC with the kit's extra rule decks, over three hours. `make model` runs
-the Murphi protocol models.
+rewrites runs/signoff.csv. It is not part of CI. Two checks run outside it,
+on the same build, because of their length: `make drc-full-top` runs the
+top's DRC with the kit's extra rule decks (1 hour 50 minutes on 8 cores), and
+`make capture-sim` simulates scan capture on both final netlists. `make
+model` runs the Murphi protocol models.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
