@@ -9,7 +9,7 @@ electromigration check, and a buffer-path check on every lane word.
 The run
 -------
 
-The clone was taken of fe19ac9 at 16:24, in a folder outside the project's
+The clone was taken of fe19ac9 at 16:24 into a folder outside the project's
 parent, with an empty build folder. ``make signoff SIGNOFF_FLAGS=--release``
 built the tile from synthesis to GDS on four cores. It ran the tile's
 sign-off while the top was built, wrote the tile's views from that sign-off's
@@ -18,8 +18,11 @@ read the layout alone. Last it ran the checks that read sign-off's output,
 which now include the tile-boundary check, the top's views, their check and
 the LEF antenna data.
 
-Both sign-off runs had ended when this record was first written: the tile's
-at 17:05 and the top's at 17:40. The own checks were still running.
+It ended at 19:25 with exit status 0, after 3 hours 1 minute. Two things
+added time over release 1.0's run: the capture mode in both sign-off runs,
+and the views, each of which now waits for its level's sign-off (the top's
+six views took about 15 minutes). The top's sign-off took 9 minutes 22
+seconds on eight cores.
 
 .. code-block:: none
 
@@ -111,7 +114,7 @@ Before and after
      - every port group within 0.1 ps of sign-off, func and shift, slow and fast
    * - clock tree paths on ``clk`` at slow (rise)
      - min 2.226 ns above max 1.145 ns
-     - measured, 2.585 to 2.802 ns and 3.222 to 3.462 ns over the slew table (2.884 and 3.553 ns behind ``sg13g2_buf_4``)
+     - measured: min 2.585 to 2.802 ns and max 3.222 to 3.462 ns over the slew table (2.884 and 3.553 ns behind ``sg13g2_buf_4``, mean arrival 3.211 ns)
    * - LEF antenna figures
      - none
      - every signal pin, tile 268, top 242
@@ -134,8 +137,38 @@ Before and after
 Own checks
 ----------
 
-The own checks of the run were still running when this record was first
-written.
+Every own check of make signoff passed in the release run, and each caught
+its bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in the release run
+   * - floorplan, pin order, four-state, scan shift, select and mutant proofs, stricter antenna deck, cells by class
+     - as in release 1.0
+   * - probe, RTL and final netlists
+     - 6 inactive PEs with 0 gated edges, 6 busy PEs toggling; every lane word of lanes 0 to 2 at most 4 edges; the RTL whose lane readers hold words back fails
+   * - flat timing
+     - setup +0.318 ns (+0.419 inside tiles, +1.195 tile to tile, +0.910 tile and spine, +0.318 inside the top); hold +0.101 ns slow, +0.054 ns fast, as in release 1.0
+   * - clock arrival
+     - as in release 1.0
+   * - tile boundary (new)
+     - every tile pin within -67.9 and +17.4 ps of flat timing in func, shift and capture at slow and fast
+   * - electromigration
+     - 0.850 in the top's run, as before; tile Metal4 straps 0.126 (tile feed) and 0.025 (top feed), every strap carrying current
+   * - IR split
+     - as in release 1.0
+   * - hand-off SDCs against sign-off's
+     - 18 sets (func, shift and capture at three corners, both levels) within 0.1 ps
+   * - hand-off folder
+     - written afresh, 44 files, 257 MB, ``MANIFEST`` at fe19ac9, checked; a changed byte and an unlisted file fail
+   * - top's views against sign-off (new)
+     - 66 rows, every port group and every port within 0.1 ps of sign-off, func and shift at slow and fast
+   * - LEF antenna data (new)
+     - tile 268 and top 242 signal pins annotated, three pins of each level equal to a separate query, smallest headroom ``hclk`` -69.5 (open)
+   * - idle power
+     - tile with both PEs inactive 1.37 mW, both busy 12.39 mW
 
 Not run or open
 ---------------

@@ -19,10 +19,10 @@ clock loads the PEs and sets the crossbar. The specification is
 stage database of its release run equals release 1.0's. `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of fe19ac9 gave SIGNOFF PASS with
 the release bars for the tile (28 checks) and the top (30 checks), each with
-its record compared. The lock check has nothing to compare in that clone and
-passes in CI. The release record, with the comparison against release 1.0, is
-[runs/release_1.1.rst](runs/release_1.1.rst). The own checks of that run are
-given there.
+its record compared, and every own check passed, in 3 hours 1 minute. The
+lock check has nothing to compare in that clone and passes in CI. The release
+record, with the comparison against release 1.0, is
+[runs/release_1.1.rst](runs/release_1.1.rst).
 
 The figures below come from that run unless the row names another.
 
@@ -55,20 +55,20 @@ part of CI.
 | top setup, routed | WNS >= 0 at slow, func, shift and capture | +0.486 ns / +0.923 ns / +0.923 ns, TNS 0 | release 1.1 run, top sign-off |
 | top hold, routed | WNS >= 0 at fast | +0.054 ns func, shift and capture (slow +0.101 ns) | release 1.1 run, top sign-off |
 | top slew, load, fanout | Liberty's limits | 0 pins over | 51757dd, top sign-off |
-| flat timing, both levels | WNS >= 0 | setup +0.318 ns overall: +0.419 ns inside tiles, +1.195 ns tile to tile, +0.910 ns tile and spine, +0.318 ns inside the top; hold +0.054 ns at fast (+0.060 ns inside tiles) | 51757dd, `make flat-timing` |
-| clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.160 ns (ports 0.164 ns), spine 0.193 ns early, SRAMs 0.601 to 0.727 ns ahead; fast: SRAMs 0.271 to 0.321 ns ahead (not judged) | 51757dd, `make clock-skew` |
-| scan shift | every chain shifts | 10 chains (tile 1,276 and 1,275; top 6 x 2,553, 2,940, 89), 0 mismatches | 51757dd, `scan-shift` |
+| flat timing, both levels | WNS >= 0 | setup +0.318 ns overall: +0.419 ns inside tiles, +1.195 ns tile to tile, +0.910 ns tile and spine, +0.318 ns inside the top; hold +0.054 ns at fast (+0.060 ns inside tiles) | release 1.1 run, `make flat-timing` |
+| clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.160 ns (ports 0.164 ns), spine 0.193 ns early, SRAMs 0.601 to 0.727 ns ahead; fast: SRAMs 0.271 to 0.321 ns ahead (not judged) | release 1.1 run, `make clock-skew` |
+| scan shift | every chain shifts | 10 chains (tile 1,276 and 1,275; top 6 x 2,553, 2,940, 89), 0 mismatches | release 1.1 run, `scan-shift` |
 | scan capture | simulated on the final netlists, at least 100 patterns per level | tile 2,551 flops and top 18,347 flops, 100 random patterns each, 0 mismatches in 255,100 and 1,834,700 bits; no fault coverage (no ATPG tool) | 55d3294 on the release 1.1 layouts, `make capture-sim` (runs/scan_capture.rst) |
-| timing views | at most sign-off's slack (10 ps) and at most 0.1 ns below, every port group, func and shift, slow and fast | every group within 0.1 ps of sign-off (66 rows), every port within 0.1 ps | release 1.1 layouts, `make handoff-check` (runs/timing_views.rst) |
-| tile boundary in the top's sign-off | at most 20 ps above flat timing and 0.1 ns below, every tile pin | every tile pin -67.9 to +17.4 ps, func, shift and capture at slow and fast | release 1.1 layouts, `make boundary-check` (runs/timing_views.rst) |
+| timing views | at most sign-off's slack (10 ps) and at most 0.1 ns below, every port group, func and shift, slow and fast | every group within 0.1 ps of sign-off (66 rows), every port within 0.1 ps | release 1.1 run, `make handoff-check` (runs/timing_views.rst) |
+| tile boundary in the top's sign-off | at most 20 ps above flat timing and 0.1 ns below, every tile pin | every tile pin -67.9 to +17.4 ps, func, shift and capture at slow and fast | release 1.1 run, `make boundary-check` (runs/timing_views.rst) |
 | DRC, LVS | no violation | tile 0 markers (main and extra decks) and clean; top 0 markers in the main rule decks (590 rules) and clean; top with the kit's extra decks 0 violations in 862 rules | release 1.1 run, sign-off; `make drc-full-top` on 8 cores at 1cd0edd, 6,584 s (runs/drc_full_top.rst) |
-| antenna | the kit's rules | sign-off's check 0 nets at both levels; the stricter deck 0 markers on both GDS; both LEFs carry the antenna figures of every signal pin | release 1.1 run, sign-off and `make antenna-strict`; release 1.1 layouts, `make handoff-lef-antenna` (runs/lef_antenna.rst) |
-| static IR drop | 1.0% tile plus 2.0% top, 3% per rail | VDD 0.028% + 0.160% = 0.188%, VSS 0.038% + 0.152% = 0.190% | 51757dd, `ir-split` |
-| power | measured on the workload | 103.54 mW at typical, tiles 9.887 mW each; in the idle kernel a tile with both PEs inactive 1.37 mW | 51757dd, both sign-off runs; `make power-idle` |
-| electromigration | within the technology LEF's DC limits | worst 0.850 of the limit (VSS, Metal4, top, a tile pin shape held to minimum width); tile Metal4 straps solved on the tile's layout 0.126 (tile feed) and 0.025 (top feed) | release 1.1 layouts, `em-check` (runs/em_straps.rst) |
+| antenna | the kit's rules | sign-off's check 0 nets at both levels; the stricter deck 0 markers on both GDS; both LEFs carry the antenna figures of every signal pin | release 1.1 run, sign-off, `make antenna-strict` and `make handoff-lef-antenna` (runs/lef_antenna.rst) |
+| static IR drop | 1.0% tile plus 2.0% top, 3% per rail | VDD 0.028% + 0.160% = 0.188%, VSS 0.038% + 0.152% = 0.190% | release 1.1 run, `ir-split` |
+| power | measured on the workload | 103.54 mW at typical, tiles 9.887 mW each; in the idle kernel a tile with both PEs inactive 1.37 mW | release 1.1 run, both sign-off runs and `make power-idle` |
+| electromigration | within the technology LEF's DC limits | worst 0.850 of the limit (VSS, Metal4, top, a tile pin shape held to minimum width); tile Metal4 straps solved on the tile's layout 0.126 (tile feed) and 0.025 (top feed) | release 1.1 run, `em-check` (runs/em_straps.rst) |
 | pin order | the hub's order bit for bit, south edge | 242 pins in order, written as a table | flow/check_pin_order.tcl in CI |
 | channels between stacked tiles | at most 30 um | 18.9 um | check_floorplan on the top |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 99.2% and 98.6% | 5b42a14 and 51757dd, sign-off coverage |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 99.2% and 98.6% | release 1.1 run, sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30 and 19 of 20, tile 30 of 30 and 20 of 20; the three top survivors answered by `make bench-probe` (18) and `make mutant-proofs` (16, 108) | 5b42a14 and 51757dd |
 
 Exceptions and choices that these figures rest on: the crossbar select
