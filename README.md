@@ -15,7 +15,7 @@ clock loads the PEs and sets the crossbar. The specification is
 
 ## Status
 
-**Release 1.1** is built from fe19ac9 and keeps release 1.0's layouts: every
+**Release 1.1** is 276dda0, built from fe19ac9. It keeps release 1.0's layouts: every
 stage database of its release run equals release 1.0's. `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of fe19ac9 gave SIGNOFF PASS with
 the release bars for the tile (28 checks) and the top (30 checks), each with
@@ -34,7 +34,7 @@ repository.
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | d93bfbe | both levels signed off on the layouts with the antenna stage before fill (runs/release_1.0.rst) |
-| 1.1 | fe19ac9 (built), with its record in the commit that adds runs/release_1.1.rst | layouts unchanged. Timing views that carry sign-off's derates, clock slew and measured clock tree paths, checked against sign-off and flat timing. A shift view of the top's own. Antenna figures in both LEFs. A capture mode timed at both levels and a capture simulation of both netlists. A hand-off folder written afresh with a manifest. The tile's Metal4 straps covered by the EM check. The buffer path judged on every lane word. The top's DRC with the extra decks run to a verdict (runs/release_1.1.rst) |
+| 1.1 | 276dda0 (built from fe19ac9) | layouts unchanged. Timing views that carry sign-off's derates, clock slew and measured clock tree paths, checked against sign-off and flat timing. A shift view of the top's own. Antenna figures in both LEFs. A capture mode timed at both levels and a capture simulation of both netlists. A hand-off folder written afresh with a manifest. The tile's Metal4 straps covered by the EM check. The buffer path judged on every lane word. The top's DRC with the extra decks run to a verdict (runs/release_1.1.rst) |
 
 **RTL freeze** is declared at 76c5e75. The RTL is that of 9f019ab, unchanged
 by every run since. From here an RTL change needs a reason from a report, a
