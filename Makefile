@@ -63,8 +63,8 @@ signoff-tile:
 signoff-top:
 	$(SIGNOFF) run signoff/tcpa_top.toml -j $(SIGNOFF_CORES) -v $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tcpa_top
 
-# the top's DRC with the kit's extra rule decks as well, which its configuration leaves out; over
-# three hours, outside make signoff
+# the top's DRC with the kit's extra rule decks as well, which its configuration leaves out; 1 hour
+# 50 minutes on 8 cores, outside make signoff
 DRC_FULL_OUT ?= build/signoff_drc_full
 DRC_FULL_CORES ?= 3
 
@@ -83,6 +83,7 @@ own-checks-signoff: flat-timing clock-skew boundary-check em-check ir-split hand
   handoff-lef-antenna power-idle
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/views.mk
 include flow/handoff.mk
 include flow/handoff/view_check.mk

@@ -275,6 +275,12 @@ Register map
      - RW
      - 0x00000000
      - PEs that take configuration writes
+   * - 0x01C
+     - ``STREAM_STALLS``
+     - ``clk``
+     - RO, WC
+     - 0x00000000
+     - refused stream beats, from release 1.2
    * - 0x020
      - ``XBAR_SEL0``
      - ``clk``
@@ -346,6 +352,14 @@ Address generators 0 to 3 belong to ``u_ibuf0`` to ``u_ibuf3`` and 4 to 7 to
      - 11:0
      - ``mask``
      - bit p selects PE p
+   * - ``STREAM_STALLS``
+     - 15:0
+     - ``input_stalls``
+     - ``clk`` cycles with ``s_axis_tvalid`` 1 and ``s_axis_tready`` 0
+   * - 
+     - 31:16
+     - ``result_stalls``
+     - ``clk`` cycles with ``m_axis_tvalid`` 1 and ``m_axis_tready`` 0
    * - ``XBAR_SEL0``
      - 4d+3:4d
      - ``select`` d
@@ -382,6 +396,31 @@ The same numbering holds for ``PE_MASK`` and ``STATUS.halt``. Crossbar sources
 lanes 0 to 3. Destinations 0 to 5 are the spine links into the same tiles and
 destinations 6 to 9 the result lanes 0 to 3. The address generator follows
 the specification's "Address generators" section.
+
+Stream stall counters
+---------------------
+
+``STREAM_STALLS`` was added in release 1.2. Release 1.1 answers an access to
+0x01C with an immediate ERROR, as for any address outside the map.
+
+Each field counts the rising ``clk`` edges at which its stream offered a beat
+that the macro refused, as sampled at the ports: ``input_stalls`` the edges
+with ``s_axis_tvalid`` 1 and ``s_axis_tready`` 0, ``result_stalls`` the edges
+with ``m_axis_tvalid`` 1 and ``m_axis_tready`` 0. A field stops at 0xFFFF and
+holds that value until it is cleared. A write of any data clears both fields
+at the edge where the core carries out the write. A read returns both fields
+as they stood at one edge, so the two always come from the same cycle.
+
+The counters are reset by the core reset alone. While the core domain is in
+reset, including the two ``clk`` cycles of its reset synchronizer, both
+fields stay 0 and nothing is counted, although ``s_axis_tready`` is 0 then.
+An AHB reset alone leaves both fields counting. Cycles in which the array is
+stopped count like any other, because ``s_axis_tready`` is 0 while stopped
+and a beat offered then is refused. ``m_axis_tvalid`` can be 1 while stopped
+only for a result block that is finishing. Accesses follow the rules of every
+``clk`` register: wait states during the crossing, and ERROR while the core
+domain is in reset or ``HSTATUS[0]`` is 0. A write is never refused for a
+running array.
 
 Configuration window
 --------------------
@@ -639,6 +678,13 @@ Requests that meet
        out at most once, with its own address and data.
    * - a core reset during a result block
      - The block ends without ``tlast``.
+   * - a write to ``STREAM_STALLS`` at the edge of a counted cycle
+     - The clear and the count both act, so the field reads 1 afterwards.
+       A refused beat is never lost to a clear.
+   * - a counted cycle while a field is at 0xFFFF
+     - The field stays at 0xFFFF.
+   * - a read of ``STREAM_STALLS`` at the edge of a counted cycle
+     - The read returns the count from before that edge.
 
 Integration notes
 =================

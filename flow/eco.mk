@@ -1,0 +1,117 @@
+# functional ECO of the released top
+# The patches in eco/ are applied to a copy of the released sources under build/eco/source. The
+# released RTL, model, testbench and scripts stay as they are, so make signoff still rebuilds release 1.1.
+ECO := $(FLOW_ROOT)/build/eco
+ECO_SOURCE := $(ECO)/source
+ECO_PATCHES := $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
+ECO_RELEASED := $(FLOW_ROOT)/rtl $(FLOW_ROOT)/model $(FLOW_ROOT)/tb $(FLOW_ROOT)/tests $(FLOW_ROOT)/design.json
+
+$(eval $(call content_stamp,$(ECO)/stamps/source,$(ECO_PATCHES) $(FLOW_ROOT)/flow/eco.mk $(shell find $(ECO_RELEASED) -type f -not -name '*.pyc' | sort)))
+
+$(ECO_SOURCE)/done: $(ECO)/stamps/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_RELEASED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && $(PYTHON) -m model.make_cases --check
+	sed -e 's#"\(rtl\|tb\|model\|tests\)/#"build/eco/source/\1/#g' $(ECO_SOURCE)/design.json > $(ECO)/design.json
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/done
+
+# resynthesis of the patched top, with the released top's settings
+ECO_TOP := $(FLOW_BUILD)/tcpa_top_eco
+ECO_CONFIG := $(FLOW_ROOT)/flow/tcpa_top_eco/config.mk
+
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/synth,$(TOP_SDC) $(TOP_CONFIG) $(ECO_CONFIG)))
+
+$(ECO_TOP)/synth.done: $(ECO_SOURCE)/done $(ECO_TOP)/stamps/synth $(TOP)/stamps/views
+	$(call orfs,tcpa_top_eco,do-yosys-canonicalize,tcpa_top_eco)
+	$(call orfs,tcpa_top_eco,do-yosys,tcpa_top_eco)
+	$(call orfs,tcpa_top_eco,do-1_synth,tcpa_top_eco)
+	touch $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO_TOP)/synth.done
+
+# the patch on the released routed top
+# patch.py proves which registers' next states changed, copies their fan-in cones from the
+# resynthesised netlist into the released database, reusing released nets that it proves equal,
+# sweeps the gates that no longer drive anything, and writes the patch as odb commands.
+ECO_PATCH := $(ECO)/patch
+ECO_LIBERTY := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_SCAN_CHAIN := scan_out[6]
+SRAM_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+$(eval $(call content_stamp,$(ECO_PATCH)/stamps/patch,$(FLOW_ROOT)/flow/eco/patch.py))
+
+$(ECO_PATCH)/netlist.json: $(ECO_TOP)/synth.done
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -lib $(ECO_LIBERTY); read_liberty -lib $(TILE_TREE_VIEWS)/tcpa_tile_slow.lib; \
+	  read_liberty -lib $(SRAM_SLOW_LIB); read_verilog $(ECO_TOP)/results/1_2_yosys.v; hierarchy -top tcpa_top; \
+	  write_json $@.new"
+	mv $@.new $@
+
+$(ECO_PATCH)/done: $(ECO_PATCH)/netlist.json $(TOP)/final.done $(ECO_PATCH)/stamps/patch
+	rm -rf $(ECO_PATCH)/work
+	mkdir -p $(ECO_PATCH)/work
+	$(OPENROAD) -python -no_init -exit $(FLOW_ROOT)/flow/eco/patch.py --db $(TOP_RESULTS)/6_final.odb \
+	  --netlist $< --liberty $(ECO_LIBERTY) --scan-chain-end '$(ECO_SCAN_CHAIN)' --work $(ECO_PATCH)/work \
+	  --out $(ECO_PATCH)/patched.odb --report $(ECO_PATCH)/report.json --edits $(ECO_PATCH)/edits.tcl \
+	  --cells $(ECO_PATCH)/cells.txt --nets $(ECO_PATCH)/nets.txt --estimate $(ECO_PATCH)/estimate.json \
+	  --released-cells $$(grep -cE '^\s*(sg13g2_|RM_|tcpa_tile )' $(TOP_RESULTS)/1_2_yosys.v) > $(ECO_PATCH)/patch.log 2>&1 \
+	  || { tail -n 20 $(ECO_PATCH)/patch.log; exit 1; }
+	grep '^eco:' $(ECO_PATCH)/patch.log
+	touch $@
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH)/done
+
+# placement of the new cells, incremental global route, detailed route of the touched nets alone,
+# antenna diodes on them and fill
+ECO_RESULTS := $(ECO_TOP)/results
+ECO_CORES ?= 8
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/route,$(FLOW_ROOT)/flow/eco/eco_route.tcl \
+  $(FLOW_ROOT)/flow/lib/global_route_layers.tcl))
+
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/patched,$(addprefix $(ECO_PATCH)/,edits.tcl cells.txt nets.txt)))
+$(ECO_TOP)/stamps/patched: | $(ECO_PATCH)/done
+
+$(ECO_TOP)/route.done: $(ECO_TOP)/stamps/patched $(ECO_TOP)/stamps/route
+	mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs
+	TCPA_FLOW=$(FLOW_ROOT)/flow TCPA_ECO_START=$(TOP_RESULTS)/6_final.odb TCPA_ECO_EDITS=$(ECO_PATCH)/edits.tcl \
+	TCPA_ECO_CELLS=$(ECO_PATCH)/cells.txt TCPA_ECO_NETS=$(ECO_PATCH)/nets.txt TCPA_ECO_REPORTS=$(ECO_TOP)/reports \
+	TCPA_ECO_THREADS=$(ECO_CORES) TCPA_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb TCPA_ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_route.tcl > $(ECO_TOP)/logs/eco_route.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP)/logs/eco_route.log; exit 1; }
+	grep 'eco_route:' $(ECO_TOP)/logs/eco_route.log | tail -n 5
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	touch $@
+
+# the final report, extraction and GDS of the ECO, by the flow's own steps
+$(ECO_TOP)/final.done: $(ECO_TOP)/route.done $(TILE)/final.done
+	$(call orfs,tcpa_top_eco,do-6_final.sdc do-6_report,tcpa_top_eco)
+	$(call orfs,tcpa_top_eco,do-gds,tcpa_top_eco)
+	touch $@
+
+.PHONY: eco-route eco-final
+eco-route: $(ECO_TOP)/route.done
+eco-final: $(ECO_TOP)/final.done
+
+# the ECO's sign-off; its [frozen] except list must be the patch's own
+ECO_SIGNOFF_FLAGS ?=
+
+.PHONY: eco-except eco-except-check eco-signoff eco
+eco-except: $(ECO_PATCH)/done
+	$(PYTHON) $(FLOW_ROOT)/flow/eco/frozen_except.py $(ECO_PATCH)/report.json signoff/tcpa_top_eco.toml
+
+eco-except-check: $(ECO_PATCH)/done
+	$(PYTHON) $(FLOW_ROOT)/flow/eco/frozen_except.py $(ECO_PATCH)/report.json signoff/tcpa_top_eco.toml --check
+
+eco-signoff: $(ECO_TOP)/final.done eco-except-check
+	$(SIGNOFF) run signoff/tcpa_top_eco.toml -j $(SIGNOFF_TOP_CORES) -v $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tcpa_top_eco
+
+# release 1.2 from the released build: the patch, its layout and its sign-off
+eco: eco-signoff

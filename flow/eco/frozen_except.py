@@ -1,0 +1,46 @@
+import argparse
+import json
+import re
+import sys
+
+BEGIN = "# cells that the patch removes or adds to the clock tree, written by flow/eco/frozen_except.py"
+END = "# end of the written list"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the [frozen] except list of the ECO's sign-off configuration")
+    parser.add_argument("report", help="report.json of flow/eco/patch.py")
+    parser.add_argument("config", help="signoff/tcpa_top_eco.toml")
+    parser.add_argument("--check", action="store_true", help="fail if the configuration holds another list")
+    arguments = parser.parse_args()
+
+    report = json.load(open(arguments.report))
+    names = []
+    for entry in report["added"]:
+        if entry["master"].startswith("sg13g2_sdf") or entry["name"] == "eco_hclk_diode":
+            names.append(entry["name"].replace("\\", ""))
+    names += sorted(entry["name"].replace("\\", "") for entry in report["removed"])
+    lines = [BEGIN, "except = ["]
+    lines += [f'  "{name}",' for name in names]
+    lines += ["]", END]
+    block = "\n".join(lines)
+
+    text = open(arguments.config).read()
+    pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
+    if not pattern.search(text):
+        print(f"frozen_except: {arguments.config} has no written list", file=sys.stderr)
+        sys.exit(1)
+    updated = pattern.sub(lambda _: block, text)
+    if arguments.check:
+        if updated != text:
+            print(f"frozen_except: the list in {arguments.config} differs from the patch, rerun without --check",
+                  file=sys.stderr)
+            sys.exit(1)
+        print(f"frozen_except: {len(names)} names agree with the patch")
+        return
+    open(arguments.config, "w").write(updated)
+    print(f"frozen_except: {len(names)} names written")
+
+
+if __name__ == "__main__":
+    main()
