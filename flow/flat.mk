@@ -137,6 +137,7 @@ clock-skew:
 # every tile, in every mode at slow and fast.
 BOUNDARY_BUILD := $(FLAT_BUILD)/boundary
 BOUNDARY_VIEWS ?= $(FLOW_BUILD)/tcpa_tile_views_final
+BOUNDARY_JOBS ?= 4
 BOUNDARY_SESSIONS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
 boundary_sdc = constraints/tcpa_top.$(if $(filter capture,$(1)),shift,$(1)).sdc
 boundary_capture = $(if $(filter capture,$(1)),1,0)
@@ -149,7 +150,7 @@ define boundary_session
 	BOUNDARY_TILE_NETLIST=$(FLAT_TILE_NETLIST) BOUNDARY_TILE_LIB=$(4) BOUNDARY_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	BOUNDARY_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) BOUNDARY_TILE_SPEF=$(FLAT_TILE_SPEF_$(3)) \
 	BOUNDARY_SDC=$(call boundary_sdc,$(2)) BOUNDARY_OUT=$(5) \
-	$(STA) -no_init -no_splash -exit flow/flat/boundary.tcl > $(5).log 2>&1 || { tail -n 5 $(5).log; exit 1; }
+	$(STA) -threads 1 -no_init -no_splash -exit flow/flat/boundary.tcl > $(5).log 2>&1 || { tail -n 5 $(5).log; exit 1; }
 endef
 
 define boundary_rules
@@ -179,9 +180,14 @@ $(BOUNDARY_BAD)/views_func_slow.tsv: $(BOUNDARY_BAD)/tcpa_tile_slow.lib $(FLAT_T
   flow/flat/boundary.tcl
 	$(call boundary_session,views,func,slow,$<,$@)
 
+# The thirteen sessions run side by side, BOUNDARY_JOBS at a time with one thread each, the long flat
+# ones first.
+BOUNDARY_FILES := $(foreach kind,flat views,$(foreach session,$(BOUNDARY_SESSIONS),\
+  $(BOUNDARY_BUILD)/$(kind)_$(session).tsv)) $(BOUNDARY_BAD)/views_func_slow.tsv
+
 .PHONY: boundary-check
-boundary-check: $(foreach session,$(BOUNDARY_SESSIONS),$(BOUNDARY_BUILD)/flat_$(session).tsv \
-  $(BOUNDARY_BUILD)/views_$(session).tsv) $(BOUNDARY_BAD)/views_func_slow.tsv
+boundary-check:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(BOUNDARY_JOBS) $(BOUNDARY_FILES)
 	status=0; \
 	for session in $(BOUNDARY_SESSIONS); do \
 	  $(PYTHON) flow/flat/boundary_compare.py $$session $(BOUNDARY_BUILD)/views_$$session.tsv \

@@ -41,6 +41,7 @@ $(HANDOFF_SDC_DIR)/$(1)/$(1).$(2).$(call corner_field,$(3),3).sdc: $(call handof
 
 # port slacks of the final database under either SDC; they must agree to 1 ps
 $(HANDOFF_SDC_CHECK)/$(1).$(2).$(call corner_field,$(3),3).%.txt: $(HANDOFF_SCRIPTS)/port_slacks.tcl \
+  $(HANDOFF_SCRIPTS)/slack_table.tcl \
   $(FLOW_BUILD)/$(1)/results/6_final.odb $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call corner_field,$(3),1).spef \
   $(call handoff_source,$(1),$(2)) $(HANDOFF_SDC_DIR)/$(1)/$(1).$(2).$(call corner_field,$(3),3).sdc
 	mkdir -p $$(@D)

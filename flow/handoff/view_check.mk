@@ -17,7 +17,7 @@ endef
 
 define view_check_rules
 $(HANDOFF_VIEW_CHECK)/tcpa_top.$(1).$(2).txt: $(TOP_VIEWS)/views.done $(HANDOFF_SDC_DIR)/tcpa_top/tcpa_top.$(1).$(2).sdc \
-  $(HANDOFF_SCRIPTS)/view_slacks.tcl $(HANDOFF_SCRIPTS)/tcpa_chip.v
+  $(HANDOFF_SCRIPTS)/view_slacks.tcl $(HANDOFF_SCRIPTS)/slack_table.tcl $(HANDOFF_SCRIPTS)/tcpa_chip.v
 	$(call view_slacks,$(1),$(2),$(call view_lib,$(1),$(2)),$$@)
 endef
 
@@ -34,7 +34,7 @@ $(HANDOFF_VIEW_BAD)/tcpa_top_slow.lib: $(TOP_VIEWS)/views.done
 	! cmp -s $(TOP_VIEWS)/tcpa_top_slow.lib $@
 
 $(HANDOFF_VIEW_BAD)/tcpa_top.func.slow.txt: $(HANDOFF_VIEW_BAD)/tcpa_top_slow.lib \
-  $(HANDOFF_SDC_DIR)/tcpa_top/tcpa_top.func.slow.sdc $(HANDOFF_SCRIPTS)/view_slacks.tcl
+  $(HANDOFF_SDC_DIR)/tcpa_top/tcpa_top.func.slow.sdc $(HANDOFF_SCRIPTS)/view_slacks.tcl $(HANDOFF_SCRIPTS)/slack_table.tcl
 	$(call view_slacks,func,slow,$<,$@)
 
 .PHONY: handoff-check

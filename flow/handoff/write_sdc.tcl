@@ -29,6 +29,7 @@ set delays {}
 set references {}
 set switch_sources {}
 set switches {}
+set condition_variables {}
 
 proc fail {line message} {
   global source_sdc
@@ -222,6 +223,9 @@ proc convert {text first_line} {
           fail $start $taken
         }
         lappend ::switches {*}[switches_of $condition]
+        foreach {match variable} [regexp -all -inline {\$(\w+)} $condition] {
+          lappend ::condition_variables $variable
+        }
         # the body keeps its own line numbers for messages
         if {$taken} {
           set body [lindex $command 2]
@@ -350,6 +354,19 @@ proc fit_comments {block} {
   return $result
 }
 
+# A variable that only chose a branch of an if is dropped with the if.
+proc unused_condition {item} {
+  if {![regexp {^set\s+(\w+)\s} $item -> variable] || $variable ni $::condition_variables} {
+    return 0
+  }
+  foreach other $::output {
+    if {[string index $other 0] ne "#" && [regexp "\\\$$variable\\M" $other]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set lines {}
 set block {}
 foreach item [concat $output [list @end]] {
@@ -361,7 +378,7 @@ foreach item [concat $output [list @end]] {
     lappend lines {*}[fit_comments $block]
     set block {}
   }
-  if {$item eq "@end" || ($item eq "" && [lindex $lines end] eq "")} {
+  if {$item eq "@end" || ($item eq "" && [lindex $lines end] eq "") || [unused_condition $item]} {
     continue
   }
   lappend lines $item
