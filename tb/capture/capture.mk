@@ -1,16 +1,21 @@
 # scan capture of the netlists that layout writes, against the RTL's next state, outside CI
 CAPTURE_BUILD := build/capture
-CAPTURE := $(PYTHON) tb/capture/capture.py
+CAPTURE_JOBS ?= 4
+CAPTURE := $(PYTHON) tb/capture/capture.py --jobs $(CAPTURE_JOBS)
 CAPTURE_BAD := $(CAPTURE_BUILD)/bad
 
 .PHONY: capture-sim capture-sim-tile capture-sim-top capture-sim-bad
 capture-sim: capture-sim-tile capture-sim-top capture-sim-bad
 
+# The directed patterns follow the 100 random ones, and 29 make every configuration write once.
+CAPTURE_DIRECTED ?= 29
+
 capture-sim-tile:
-	$(CAPTURE) --top tcpa_tile --netlist $(TILE_NETLIST) --out $(CAPTURE_BUILD)/tile
+	$(CAPTURE) --top tcpa_tile --netlist $(TILE_NETLIST) --out $(CAPTURE_BUILD)/tile --directed $(CAPTURE_DIRECTED)
 
 capture-sim-top:
-	$(CAPTURE) --top tcpa_top --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) --out $(CAPTURE_BUILD)/top
+	$(CAPTURE) --top tcpa_top --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) --out $(CAPTURE_BUILD)/top \
+	  --directed $(CAPTURE_DIRECTED)
 
 # bad inputs, each of which must fail for its own reason
 capture-sim-bad:

@@ -49,6 +49,73 @@ def state_limits():
              "the RTL reads instr_words out of range above it")]
 
 
+def package_constants():
+    text = (ROOT / "rtl" / "tcpa_pkg.sv").read_text()
+    found = re.findall(r"localparam\s+(?:int|logic\s*\[[^\]]*\])\s+(\w+)\s*=\s*(?:\d+'([hdb]))?([0-9a-fA-F]+);", text)
+    return {name: int(value, {"h": 16, "b": 2}.get(base, 10)) for name, base, value in found}
+
+
+# Configuration registers sit behind clock gates that open only on a configuration write, so random
+# states seldom load them. A directed pattern loads the registers that carry one write and sets every
+# register that the write loads to the complement of its new value, so that each of its bits changes.
+# Each entry is (variable, first bit, width, value).
+def tile_write(prefix, address, data, constants):
+    depth = constants["INSTR_DEPTH"]
+    preload = constants["CFG_PRELOAD_BASE"]
+    if constants["CFG_INSTR_BASE"] <= address < constants["CFG_INSTR_BASE"] + depth:
+        fields = [(f"u_control.g_instr[{address - constants['CFG_INSTR_BASE']}].word", 0, 32)]
+    elif preload <= address < preload + constants["NUM_REGS"]:
+        fields = [(f"u_datapath.g_register[{address - preload}].word", 0, 16)]
+    elif address == constants["CFG_PE_CTRL"]:
+        fields = [("u_config.active", constants["PE_CTRL_ACTIVE_BIT"], 1),
+                  ("u_config.narrow_shift", constants["PE_CTRL_SHIFT_LSB"],
+                   constants["PE_CTRL_SHIFT_MSB"] - constants["PE_CTRL_SHIFT_LSB"] + 1),
+                  ("u_config.pe_reads", constants["PE_CTRL_PE_READS_LSB"],
+                   constants["PE_CTRL_PE_READS_MSB"] - constants["PE_CTRL_PE_READS_LSB"] + 1)]
+    elif address == constants["CFG_LINK_SEL"]:
+        fields = [("u_config.link_select", 0, 16)]
+    elif address == constants["CFG_LOOP"]:
+        fields = [("u_config.loop_reload0", 0, 16), ("u_config.loop_reload1", 16, 16)]
+    else:
+        raise ScanError(f"no configuration register at address {address:#x}")
+    carried = [(prefix + "cfg_valid_q", 0, 1, 1), (prefix + "cfg_pe_q", 0, 2, 3),
+               (prefix + "cfg_addr_q", 0, 6, address), (prefix + "cfg_data_q", 0, 32, data)]
+    written = [(f"{prefix}{pe}.{name}", 0, width, (data >> low) & ((1 << width) - 1))
+               for pe in ("u_pe0", "u_pe1") for name, low, width in fields]
+    return carried, written
+
+
+def tile_addresses(constants):
+    return ([constants["CFG_INSTR_BASE"] + index for index in range(constants["INSTR_DEPTH"])]
+            + [constants["CFG_PRELOAD_BASE"] + index for index in range(constants["NUM_REGS"])]
+            + [constants["CFG_PE_CTRL"], constants["CFG_LINK_SEL"], constants["CFG_LOOP"]])
+
+
+# word addresses of tcpa_regs.sv: PE mask, crossbar select, the address generators' two words each,
+# and one window write into the tiles' configuration bus
+BLOCK_ADDRESSES = [0x006, 0x008, 0x009] + list(range(0x010, 0x020)) + [0x200]
+
+
+def block_write(address, data, mask):
+    carried = [("u_regs.u_req_sync.q", 0, 1, 1), ("u_regs.req_seen", 0, 1, 0), ("u_regs.running", 0, 1, 0),
+               ("u_regs.start_pending", 0, 1, 0), ("u_ahb.req_write", 0, 1, 1),
+               ("u_ahb.req_address", 0, 10, address), ("u_ahb.req_wdata", 0, 32, data)]
+    if address == 0x006:
+        written = [("u_regs.pe_mask", 0, 12, data & 0xfff)]
+    elif address in (0x008, 0x009):
+        written = [("u_regs.xbar_select", 0, 32, data) if address == 0x008 else
+                   ("u_regs.xbar_select", 32, 8, data & 0xff)]
+    elif 0x010 <= address < 0x020:
+        first = 7 * ((address >> 1) & 7)
+        names = ("ag_base", "ag_stride0", "ag_stride1") if address % 2 == 0 else ("ag_count0", "ag_count1")
+        written = [(f"u_regs.{name}", first, 7, (data >> (8 * index)) & 0x7f) for index, name in enumerate(names)]
+    else:
+        carried.append(("u_regs.pe_mask", 0, 12, mask))
+        written = [("u_regs.cfg_valid", 0, 1, 1), ("u_regs.cfg_pe", 0, 12, mask),
+                   ("u_regs.cfg_addr", 0, 6, address & 0x3f), ("u_regs.cfg_data", 0, 32, data)]
+    return carried, written
+
+
 def rtl_sources():
     package = ROOT / "rtl" / "tcpa_pkg.sv"
     return [package] + sorted(path for path in (ROOT / "rtl").glob("tcpa_*.sv") if path != package)
@@ -250,6 +317,7 @@ class Capture:
             self.flops += flops
             self.members.append(list(range(first, len(self.flops))))
         self.shift = max(chain["length"] for chain in self.chains)
+        self.count = args.patterns + args.directed
 
     def name(self, flop):
         return "/".join(self.flops[flop][0])
@@ -345,24 +413,73 @@ class Capture:
                 values.append(None if code is None else (code[-1 - found[2]] == "1") ^ found[3])
         return values
 
+    def draw_state(self, generator, write=None):
+        bits = [str(generator.getrandbits(1)) for _ in self.slots]
+        for variable, limit in self.limited:
+            value = generator.randint(0, limit)
+            for position in range(self.registers.width[variable]):
+                bits[self.slot_index[(variable, position)]] = str((value >> position) & 1)
+        for variable, codes in self.registers.codes.items():
+            value = generator.choice(sorted(codes))
+            for position in range(self.registers.width[variable]):
+                bits[self.slot_index[(variable, position)]] = str((value >> position) & 1)
+        if write:
+            carried, written = write
+            for variable, first, width, value in carried:
+                self.place(bits, variable, first, width, value, True)
+            for variable, first, width, value in written:
+                self.place(bits, variable, first, width, ~value & ((1 << width) - 1), False)
+        values = self.flop_values(bits)
+        self.rtl_states.append(bits)
+        self.flop_states.append([generator.getrandbits(1) if value is None else value for value in values])
+
+    # A written bit without a scan flop is left alone, but the write itself must load in full.
+    def place(self, bits, variable, first, width, value, carried):
+        if variable not in self.registers.width:
+            raise ScanError(f"no register {variable} in the RTL for the directed patterns")
+        for position in range(width):
+            slot = self.slot_index.get((variable, first + position))
+            if slot is not None:
+                bits[slot] = str((value >> position) & 1)
+            elif carried:
+                raise ScanError(f"{variable} bit {first + position} has no scan flop, so no write can be loaded")
+
+    # one configuration write a pattern, in every tile at once and at the top also in the register block
+    def directed_writes(self, generator):
+        constants = package_constants()
+        prefixes = sorted(variable.removesuffix("cfg_valid_q") for variable in self.registers.width
+                          if variable.endswith("cfg_valid_q"))
+        blocks = "u_regs.pe_mask" in self.registers.width
+        addresses = tile_addresses(constants)
+        count = max(len(addresses), len(BLOCK_ADDRESSES) if blocks else 0)
+        writes = []
+        for index in range(self.args.directed):
+            carried, written = [], []
+            for prefix in prefixes:
+                write = tile_write(prefix, addresses[index % len(addresses)], generator.getrandbits(32), constants)
+                carried += write[0]
+                written += write[1]
+            if blocks:
+                write = block_write(BLOCK_ADDRESSES[index % len(BLOCK_ADDRESSES)], generator.getrandbits(32),
+                                    generator.getrandbits(12))
+                carried += write[0]
+                written += write[1]
+            writes.append((carried, written))
+        return writes, count, len(prefixes)
+
     def make_patterns(self):
         generator = random.Random(self.args.seed)
         count = self.args.patterns
         self.rtl_states = []
         self.flop_states = []
         for _ in range(count):
-            bits = [str(generator.getrandbits(1)) for _ in self.slots]
-            for variable, limit in self.limited:
-                value = generator.randint(0, limit)
-                for position in range(self.registers.width[variable]):
-                    bits[self.slot_index[(variable, position)]] = str((value >> position) & 1)
-            for variable, codes in self.registers.codes.items():
-                value = generator.choice(sorted(codes))
-                for position in range(self.registers.width[variable]):
-                    bits[self.slot_index[(variable, position)]] = str((value >> position) & 1)
-            values = self.flop_values(bits)
-            self.rtl_states.append(bits)
-            self.flop_states.append([generator.getrandbits(1) if value is None else value for value in values])
+            self.draw_state(generator)
+
+        # the directed set draws from its own generator, so that the random set stays as it was
+        directed = random.Random(f"directed {self.args.seed}")
+        writes, self.write_count, tiles = self.directed_writes(directed)
+        for write in writes:
+            self.draw_state(directed, write)
 
         # scan_in before each shift edge: the first bit shifted ends in the last flop of the chain
         words = []
@@ -379,12 +496,17 @@ class Capture:
         hex_lines(self.out / "states.hex", (sum(bit << flop for flop, bit in enumerate(state))
                                             for state in self.flop_states))
         hex_lines(self.out / "rtl_states.hex", (int("".join(reversed(bits)), 2) for bits in self.rtl_states))
-        hex_lines(self.out / "inputs.hex", (generator.getrandbits(self.input_bits) for _ in range(count)))
+        inputs = [generator.getrandbits(self.input_bits) for _ in range(count)]
+        inputs += [directed.getrandbits(self.input_bits) for _ in writes]
+        hex_lines(self.out / "inputs.hex", inputs)
 
         # each macro's words, then its two read registers
         words = [generator.getrandbits(width) for _ in range(count) for _, _, (depth, width) in self.srams
                  for _ in range(depth + 2)]
+        words += [directed.getrandbits(width) for _ in writes for _, _, (depth, width) in self.srams
+                  for _ in range(depth + 2)]
         hex_lines(self.out / "sram.hex", words + [0])
+        return tiles
 
     def write_includes(self):
         lines, self.input_bits = instance_ports(self.module)
@@ -395,7 +517,7 @@ class Capture:
                   f"localparam SHIFT = {self.shift};",
                   f"localparam INPUT_BITS = {max(self.input_bits, 1)};",
                   f"localparam HCLK_PULSES = {int('hclk' in self.module.ports)};",
-                  f"localparam PATTERNS = {self.args.patterns};",
+                  f"localparam PATTERNS = {self.count};",
                   f"localparam SRAM_WORDS = {sram_words};",
                   f"localparam SRAM_WIDTH = {max([width for _, _, (_, width) in self.srams], default=1)};",
                   "",
@@ -531,7 +653,7 @@ class Capture:
         return verdict, notes, results
 
     def run(self):
-        count = self.args.patterns
+        count = self.count
         jobs = max(1, min(self.args.jobs, count))
         ranges = [(count * job // jobs, count * (job + 1) // jobs - 1) for job in range(jobs)]
         with ThreadPoolExecutor(max_workers=2) as pool:
@@ -567,13 +689,13 @@ class Capture:
             failures.append(f"{protocol_errors} protocol errors in the netlist runs, {verdict.group(4)} in the RTL run")
             return 0, 0, 0, cycles, failures
         for kind, results in (("netlist", unloaded), ("RTL", reference)):
-            if sorted(results) != list(range(self.args.patterns)):
+            if sorted(results) != list(range(self.count)):
                 raise ScanError(f"the {kind} runs lack the results of some patterns")
 
         chains = len(self.chains)
         compared = mismatches = unknown = changed = shown = 0
         by_flop = {}
-        for pattern in range(self.args.patterns):
+        for pattern in range(self.count):
             samples = unloaded[pattern]
             bits = reference[pattern][::-1]
             if len(samples) != self.shift * chains or len(bits) != len(self.slots):
@@ -599,6 +721,24 @@ class Capture:
                         print(f"capture: pattern {pattern}, {self.name(flop)}: netlist {captured}, RTL "
                               f"{'x' if expected[flop] is None else int(expected[flop])}")
                         shown += 1
+
+        # register bits that took a new value, over the random set and over both sets
+        changed_random = set()
+        changed_all = set()
+        for pattern in range(self.count):
+            loaded = self.rtl_states[pattern]
+            taken = {slot for slot, bit in enumerate(reference[pattern][::-1]) if bit in "01" and bit != loaded[slot]}
+            changed_all |= taken
+            if pattern < self.args.patterns:
+                changed_random |= taken
+        self.changed = (len(changed_random), len(changed_all))
+        held = {}
+        for slot, (variable, position) in enumerate(self.slots):
+            if slot not in changed_all:
+                held.setdefault(variable, []).append(position)
+        with open(self.out / "unchanged.txt", "w") as handle:
+            for variable, positions in sorted(held.items()):
+                handle.write(f"{variable} {compress(positions)}\n")
 
         with open(self.out / "mismatches.txt", "w") as handle:
             for flop, total in sorted(by_flop.items(), key=lambda item: -item[1]):
@@ -634,15 +774,29 @@ def check(args, out):
     print(f"capture: {top}: {len(capture.srams)} SRAMs filled alike in both simulations")
 
     capture.write_includes()
-    capture.make_patterns()
+    tiles = capture.make_patterns()
+    if args.directed:
+        where = f"{tiles} tiles" if tiles > 1 else "the tile"
+        if "u_regs.pe_mask" in capture.registers.width:
+            where += " and the register block"
+        print(f"capture: {top}: {args.directed} directed patterns after the random ones, each a configuration write "
+              f"in {where}; {capture.write_count} reach every configuration register")
     started = time.monotonic()
     netlist, rtl = capture.run()
     compared, mismatches, unknown, cycles, failures = capture.compare(netlist, rtl)
-    print(f"capture: {top}: {len(capture.flops)} scan flops, {len(capture.chains)} chains, {args.patterns} patterns, "
+    if compared:
+        line = f"capture: {top}: {capture.changed[0]} of {len(capture.slots)} register bits took a new value in the " \
+               f"{args.patterns} random patterns"
+        if args.directed:
+            line += f", {capture.changed[1]} with the {args.directed} directed ones"
+        print(line)
+    patterns = f"{args.patterns} random and {args.directed} directed" if args.directed else f"{args.patterns}"
+    print(f"capture: {top}: {len(capture.flops)} scan flops, {len(capture.chains)} chains, {patterns} patterns, "
           f"{compared} bits compared, {mismatches} mismatches, {unknown} unknown, {len(capture.unmapped)} unmapped "
           f"flops, {cycles} netlist test cycles in {time.monotonic() - started:.0f} s, "
           f"{'FAIL' if failures else 'pass'}")
-    print("capture: no ATPG tool is installed here, so no fault coverage is given; the patterns are random")
+    print("capture: no ATPG tool is installed here, so no fault coverage is given; the patterns are random"
+          + (" or directed at configuration writes" if args.directed else ""))
     if failures:
         raise ScanError(f"{top}: capture failed: {', '.join(failures)}")
 
@@ -654,8 +808,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--patterns", type=int, default=100)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--directed", type=int, default=0,
+                        help="patterns after the random ones that each load a configuration write")
     parser.add_argument("--jobs", type=int, default=4, help="simulations at once")
-    parser.add_argument("--timeout", type=int, default=14400, help="seconds for each simulation")
+    parser.add_argument("--timeout", type=int, default=36000, help="seconds for each simulation")
     parser.add_argument("--show", type=int, default=20, help="failing bits to print")
     parser.add_argument("--same-cycle", action="store_true",
                         help="bad input: pulse clk and hclk in the same capture cycle")
