@@ -4,14 +4,17 @@
 ECO := $(FLOW_ROOT)/build/eco
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES := $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
-ECO_RELEASED := $(FLOW_ROOT)/rtl $(FLOW_ROOT)/model $(FLOW_ROOT)/tb $(FLOW_ROOT)/tests $(FLOW_ROOT)/design.json
+ECO_RELEASED := $(FLOW_ROOT)/rtl $(FLOW_ROOT)/model $(FLOW_ROOT)/tests $(FLOW_ROOT)/design.json
 
-$(eval $(call content_stamp,$(ECO)/stamps/source,$(ECO_PATCHES) $(FLOW_ROOT)/flow/eco.mk $(shell find $(ECO_RELEASED) -type f -not -name '*.pyc' | sort)))
+$(eval $(call content_stamp,$(ECO)/stamps/source,$(ECO_PATCHES) $(FLOW_ROOT)/flow/eco.mk $(FLOW_ROOT)/tb/tcpa_tb.sv \
+  $(shell find $(ECO_RELEASED) -type f -not -name '*.pyc' | sort)))
 
 $(ECO_SOURCE)/done: $(ECO)/stamps/source
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_RELEASED) $(ECO_SOURCE)/
+	mkdir -p $(ECO_SOURCE)/tb
+	cp $(FLOW_ROOT)/tb/tcpa_tb.sv $(ECO_SOURCE)/tb/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(ECO_SOURCE) && $(PYTHON) -m model.make_cases --check
 	sed -e 's#"\(rtl\|tb\|model\|tests\)/#"build/eco/source/\1/#g' $(ECO_SOURCE)/design.json > $(ECO)/design.json
@@ -24,9 +27,12 @@ eco-source: $(ECO_SOURCE)/done
 ECO_TOP := $(FLOW_BUILD)/tcpa_top_eco
 ECO_CONFIG := $(FLOW_ROOT)/flow/tcpa_top_eco/config.mk
 
-$(eval $(call content_stamp,$(ECO_TOP)/stamps/synth,$(TOP_SDC) $(TOP_CONFIG) $(ECO_CONFIG)))
+# The patched RTL is stamped once the copy is made, so that only a change of its content redoes synthesis.
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/synth,$(TOP_SDC) $(TOP_CONFIG) $(ECO_CONFIG) \
+  $(addprefix $(ECO_SOURCE)/rtl/,$(notdir $(TOP_RTL)))))
+$(ECO_TOP)/stamps/synth: | $(ECO_SOURCE)/done
 
-$(ECO_TOP)/synth.done: $(ECO_SOURCE)/done $(ECO_TOP)/stamps/synth $(TOP)/stamps/views
+$(ECO_TOP)/synth.done: $(ECO_TOP)/stamps/synth $(TOP)/stamps/views
 	$(call orfs,tcpa_top_eco,do-yosys-canonicalize,tcpa_top_eco)
 	$(call orfs,tcpa_top_eco,do-yosys,tcpa_top_eco)
 	$(call orfs,tcpa_top_eco,do-1_synth,tcpa_top_eco)
@@ -44,7 +50,8 @@ ECO_LIBERTY := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_SCAN_CHAIN := scan_out[6]
 SRAM_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-$(eval $(call content_stamp,$(ECO_PATCH)/stamps/patch,$(FLOW_ROOT)/flow/eco/patch.py))
+$(eval $(call content_stamp,$(ECO_PATCH)/stamps/patch,$(FLOW_ROOT)/flow/eco/patch.py $(ECO_TOP)/results/1_2_yosys.v))
+$(ECO_PATCH)/stamps/patch: | $(ECO_TOP)/synth.done
 
 $(ECO_PATCH)/netlist.json: $(ECO_TOP)/synth.done
 	mkdir -p $(@D)
@@ -53,11 +60,11 @@ $(ECO_PATCH)/netlist.json: $(ECO_TOP)/synth.done
 	  write_json $@.new"
 	mv $@.new $@
 
-$(ECO_PATCH)/done: $(ECO_PATCH)/netlist.json $(TOP)/final.done $(ECO_PATCH)/stamps/patch
+$(ECO_PATCH)/done: $(ECO_PATCH)/stamps/patch $(TOP)/final.done | $(ECO_PATCH)/netlist.json
 	rm -rf $(ECO_PATCH)/work
 	mkdir -p $(ECO_PATCH)/work
 	$(OPENROAD) -python -no_init -exit $(FLOW_ROOT)/flow/eco/patch.py --db $(TOP_RESULTS)/6_final.odb \
-	  --netlist $< --liberty $(ECO_LIBERTY) --scan-chain-end '$(ECO_SCAN_CHAIN)' --work $(ECO_PATCH)/work \
+	  --netlist $(ECO_PATCH)/netlist.json --liberty $(ECO_LIBERTY) --scan-chain-end '$(ECO_SCAN_CHAIN)' --work $(ECO_PATCH)/work \
 	  --out $(ECO_PATCH)/patched.odb --report $(ECO_PATCH)/report.json --edits $(ECO_PATCH)/edits.tcl \
 	  --cells $(ECO_PATCH)/cells.txt --nets $(ECO_PATCH)/nets.txt --estimate $(ECO_PATCH)/estimate.json \
 	  --released-cells $$(grep -cE '^\s*(sg13g2_|RM_|tcpa_tile )' $(TOP_RESULTS)/1_2_yosys.v) > $(ECO_PATCH)/patch.log 2>&1 \
@@ -68,36 +75,46 @@ $(ECO_PATCH)/done: $(ECO_PATCH)/netlist.json $(TOP)/final.done $(ECO_PATCH)/stam
 .PHONY: eco-patch
 eco-patch: $(ECO_PATCH)/done
 
-# placement of the new cells, incremental global route, detailed route of the touched nets alone,
-# antenna diodes on them and fill
+# placement of the new cells, incremental global route and detailed route of the touched nets alone
 ECO_RESULTS := $(ECO_TOP)/results
 ECO_CORES ?= 8
-$(eval $(call content_stamp,$(ECO_TOP)/stamps/route,$(FLOW_ROOT)/flow/eco/eco_route.tcl \
-  $(FLOW_ROOT)/flow/lib/global_route_layers.tcl))
+eco_env = TCPA_FLOW=$(FLOW_ROOT)/flow TCPA_ECO_NETS=$(ECO_PATCH)/nets.txt TCPA_ECO_REPORTS=$(ECO_TOP)/reports \
+  TCPA_ECO_THREADS=$(ECO_CORES) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 $(eval $(call content_stamp,$(ECO_TOP)/stamps/patched,$(addprefix $(ECO_PATCH)/,edits.tcl cells.txt nets.txt)))
 $(ECO_TOP)/stamps/patched: | $(ECO_PATCH)/done
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/route,$(addprefix $(FLOW_ROOT)/flow/,eco/eco_route.tcl \
+  eco/place_new.tcl lib/global_route_layers.tcl)))
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/finish,$(FLOW_ROOT)/flow/eco/eco_finish.tcl))
 
 $(ECO_TOP)/route.done: $(ECO_TOP)/stamps/patched $(ECO_TOP)/stamps/route
-	mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs
-	TCPA_FLOW=$(FLOW_ROOT)/flow TCPA_ECO_START=$(TOP_RESULTS)/6_final.odb TCPA_ECO_EDITS=$(ECO_PATCH)/edits.tcl \
-	TCPA_ECO_CELLS=$(ECO_PATCH)/cells.txt TCPA_ECO_NETS=$(ECO_PATCH)/nets.txt TCPA_ECO_REPORTS=$(ECO_TOP)/reports \
-	TCPA_ECO_THREADS=$(ECO_CORES) TCPA_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb TCPA_ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_route.tcl > $(ECO_TOP)/logs/eco_route.log 2>&1 \
-	  || { tail -n 30 $(ECO_TOP)/logs/eco_route.log; exit 1; }
-	grep 'eco_route:' $(ECO_TOP)/logs/eco_route.log | tail -n 5
+	mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs $(ECO_RESULTS)
+	$(eco_env) TCPA_ECO_START=$(TOP_RESULTS)/6_final.odb TCPA_ECO_EDITS=$(ECO_PATCH)/edits.tcl \
+	TCPA_ECO_CELLS=$(ECO_PATCH)/cells.txt TCPA_ECO_OUT=$(ECO_RESULTS)/5_2_eco_route.odb \
+	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_route.tcl > $(ECO_TOP)/logs/5_2_eco_route.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP)/logs/5_2_eco_route.log; exit 1; }
+	grep 'eco_route:' $(ECO_TOP)/logs/5_2_eco_route.log | tail -n 5
+	touch $@
+
+# antenna diodes on the touched nets, then fill
+$(ECO_TOP)/finish.done: $(ECO_TOP)/route.done $(ECO_TOP)/stamps/finish
+	$(eco_env) TCPA_ECO_ROUTED=$(ECO_RESULTS)/5_2_eco_route.odb TCPA_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	TCPA_ANTENNA_MARGIN=$(ANTENNA_MARGIN) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_finish.tcl > $(ECO_TOP)/logs/5_3_eco_finish.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP)/logs/5_3_eco_finish.log; exit 1; }
+	grep 'eco_route:' $(ECO_TOP)/logs/5_3_eco_finish.log | tail -n 5
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	touch $@
 
 # the final report, extraction and GDS of the ECO, by the flow's own steps
-$(ECO_TOP)/final.done: $(ECO_TOP)/route.done $(TILE)/final.done
+$(ECO_TOP)/final.done: $(ECO_TOP)/finish.done $(TILE)/final.done
 	$(call orfs,tcpa_top_eco,do-6_final.sdc do-6_report,tcpa_top_eco)
 	$(call orfs,tcpa_top_eco,do-gds,tcpa_top_eco)
 	touch $@
 
-.PHONY: eco-route eco-final
+.PHONY: eco-route eco-finish eco-final
 eco-route: $(ECO_TOP)/route.done
+eco-finish: $(ECO_TOP)/finish.done
 eco-final: $(ECO_TOP)/final.done
 
 # the ECO's sign-off; its [frozen] except list must be the patch's own

@@ -15,20 +15,7 @@ source $::env(TCPA_ECO_EDITS)
 global_connect
 
 # placement of the new cells, with every released cell held
-proc place_new {block names} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-}
+source $::env(TCPA_FLOW)/eco/place_new.tcl
 
 set new_cells [dict create]
 set channel [open $::env(TCPA_ECO_CELLS)]
@@ -56,72 +43,5 @@ close $channel
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 utl::info FLW 991 "eco_route: [llength $touched] touched nets routed again"
 
-# antenna diodes on the touched nets
-# A gate within the margin of the cumulative limit gets a diode beside it, as in the released flow,
-# and its net is routed again. Only nets of the patch are looked at, so released wiring stays.
-set margin $::env(TCPA_ANTENNA_MARGIN)
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-for {set round 0} {$round < 3} {incr round} {
-  set report $reports/eco_antennas_$round.log
-  check_antennas -verbose -report_file $report
-  set pins [dict create]
-  set channel [open $report]
-  set net_name ""
-  set layer ""
-  set ratio ""
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} {
-      continue
-    }
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-      continue
-    }
-    if {[regexp {^\s+Layer: (\S+)} $line -> layer]} {
-      set ratio ""
-      continue
-    }
-    if {$ratio eq "" && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
-      set ratio $value
-      continue
-    }
-    if {$ratio ne "" && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
-      if {[string match *Metal* $layer] && $limit > 0 && $limit <= 200.0 &&
-          $ratio >= $limit * (1.0 - $margin / 100.0) && [lsearch -exact $touched [$block findNet $net_name]] >= 0} {
-        dict set pins $pin $net_name
-      }
-      set ratio "-"
-    }
-  }
-  close $channel
-  if {[dict size $pins] == 0} {
-    break
-  }
-  global_route -start_incremental
-  set added [dict create]
-  dict for {pin net_name} $pins {
-    set iterm [$block findITerm [string map {\\ ""} $pin]]
-    set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation {*}[[$iterm getInst] getLocation]
-    $diode setPlacementStatus PLACED
-    dict set added [$diode getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 992 "eco_route: diode at $pin on $net_name"
-    incr diodes
-  }
-  global_connect
-  place_new $block $added
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_route_drc_$round.rpt -verbose 1
-}
-check_antennas -report_file $reports/eco_antennas.log
-utl::info FLW 993 "eco_route: $diodes antenna diodes on touched nets"
 
-# fill and the finished database
-filler_placement $::env(FILL_CELLS)
-check_placement
 write_db $::env(TCPA_ECO_OUT)
