@@ -8,8 +8,8 @@ PYTHON ?= python3
 .PHONY: ci test model cases check-cases signoff-function signoff signoff-tile signoff-top own-checks
 
 # the test command named in the README
-test ci: check-cases four-state select-proof mutant-proofs bench-probe signoff-function tile-place signoff-early \
-  check-floorplan check-pin-order
+test ci: check-cases four-state select-proof mutant-proofs bench-probe signoff-function eco-function tile-place \
+  signoff-early check-floorplan check-pin-order
 
 # reference model and cases
 cases:

@@ -20,8 +20,12 @@ $(ECO_SOURCE)/done: $(ECO)/stamps/source
 	sed -e 's#"\(rtl\|tb\|model\|tests\)/#"build/eco/source/\1/#g' $(ECO_SOURCE)/design.json > $(ECO)/design.json
 	touch $@
 
-.PHONY: eco-source
+.PHONY: eco-source eco-function
 eco-source: $(ECO_SOURCE)/done
+
+# the patched RTL's design, bench, mutants and coverage, in CI
+eco-function: eco-source
+	$(SIGNOFF) run signoff/tcpa_top_eco.toml --only lock,design,bench,mutants,coverage
 
 # resynthesis of the patched top, with the released top's settings
 ECO_TOP := $(FLOW_BUILD)/tcpa_top_eco
@@ -132,3 +136,18 @@ eco-signoff: $(ECO_TOP)/final.done eco-except-check
 
 # release 1.2 from the released build: the patch, its layout and its sign-off
 eco: eco-signoff
+
+# picture of the ECO area: new cells in green over the released ones
+ECO_PICTURE := $(ECO)/picture
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/final.done
+	mkdir -p $(ECO_PICTURE)
+	TCPA_DB=$(ECO_RESULTS)/6_final.odb TCPA_BOXES=$(ECO_PICTURE)/boxes.txt \
+	TCPA_GROUP="eco_* u_regs.input_stalls* u_regs.result_stalls*" \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(ECO_PICTURE)/boxes.log
+	window=$$(awk '$$1 == "group" && $$2 > 0 { if (!n++ || $$2 < x0) x0 = $$2; if ($$3 < y0 || n == 1) y0 = $$3; \
+	  if ($$4 > x1) x1 = $$4; if ($$5 > y1) y1 = $$5 } END { m = 40000; \
+	  printf "%.1f %.1f %.1f %.1f", (x0 - m) / 1000, (y0 - m) / 1000, (x1 + m) / 1000, (y1 + m) / 1000 }' \
+	  $(ECO_PICTURE)/boxes.txt); \
+	$(KLAYOUT) -b -r $(FLOW_ROOT)/flow/picture.py -rd boxes=$(ECO_PICTURE)/boxes.txt \
+	  -rd image=$(FLOW_ROOT)/runs/eco_area.png -rd window="$$window"

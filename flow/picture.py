@@ -37,7 +37,10 @@ view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
 
-# the long side gets 800 pixels
+# the long side gets 800 pixels; an optional window in um crops the picture
 box = layout.top_cell().dbbox()
+if "window" in globals():
+    box = pya.DBox(*map(float, window.split()))
+    view.zoom_box(box)
 scale = 800.0 / max(box.width(), box.height())
 view.save_image(image, round(box.width() * scale) + 8, round(box.height() * scale) + 8)

@@ -11,15 +11,19 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   puts $out "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
-# cells that match TCPA_GROUP are drawn in a second colour
+# cells that match a pattern of TCPA_GROUP are drawn in a second colour
 set group [expr {[info exists ::env(TCPA_GROUP)] ? $::env(TCPA_GROUP) : ""}]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set kind cell
   if {[[$inst getMaster] isBlock]} {
     set kind macro
-  } elseif {$group ne "" && [string match $group [$inst getName]]} {
-    set kind group
+  } else {
+    foreach pattern $group {
+      if {[string match $pattern [$inst getName]]} {
+        set kind group
+      }
+    }
   }
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
