@@ -107,7 +107,7 @@ $(ECO_TOP)/finish.done: $(ECO_TOP)/route.done $(ECO_TOP)/stamps/finish
 	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_finish.tcl > $(ECO_TOP)/logs/5_3_eco_finish.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP)/logs/5_3_eco_finish.log; exit 1; }
 	grep 'eco_route:' $(ECO_TOP)/logs/5_3_eco_finish.log | tail -n 5
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	touch $@
 
 # the final report, extraction and GDS of the ECO, by the flow's own steps

@@ -14,8 +14,9 @@ while {[gets $channel name] >= 0} {
 close $channel
 
 # antenna diodes on the touched nets
-# A gate within the margin of the cumulative limit gets a diode beside it, as in the released flow,
-# and its net is routed again. Only nets of the patch are looked at, so released wiring stays.
+# A gate of a touched net within the margin of the cumulative limit gets a diode beside it, as in the
+# released flow, and its net is routed again. The router can also reroute a released neighbour, so a
+# released net over the limit gets one too.
 set margin $::env(TCPA_ANTENNA_MARGIN)
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
@@ -43,8 +44,9 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     if {$ratio ne "" && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
-      if {[string match *Metal* $layer] && $limit > 0 && $limit <= 200.0 &&
-          $ratio >= $limit * (1.0 - $margin / 100.0) && [lsearch -exact $touched [$block findNet $net_name]] >= 0} {
+      set near [expr {$ratio >= $limit * (1.0 - $margin / 100.0)}]
+      set patched [expr {[lsearch -exact $touched [$block findNet $net_name]] >= 0}]
+      if {[string match *Metal* $layer] && $limit > 0 && $limit <= 200.0 && $near && ($patched || $ratio > $limit)} {
         dict set pins $pin $net_name
       }
       set ratio "-"
