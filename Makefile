@@ -93,3 +93,4 @@ include tb/capture/capture.mk
 include tb/formal/formal.mk
 include flow/flat.mk
 include flow/antenna.mk
+include flow/eco_checks.mk

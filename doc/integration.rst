@@ -25,6 +25,24 @@ run's sign-off and own checks, each named by its make target. The views, the
 antenna data, the capture mode and the hand-off folder are those of release
 1.1.
 
+Release 1.2
+===========
+
+Release 1.2 adds the read-only register ``STREAM_STALLS`` at 0x01C, which
+counts the beats that the macro refused on each stream (Aedicule-TCPA
+interface, section "Stream stall counters"). It is a functional change of the
+top alone, made as an ECO on release 1.1's routed top. The ports, the pins,
+their order and shapes, the outline and every tile are those of release 1.1,
+and no released cell moved. The only other change seen by the chip is an
+antenna diode on the ``hclk`` net inside the macro, so that a chip antenna
+check that reads the LEF passes at that pin (section "Antenna data"). Software
+that never accesses 0x01C sees no difference, except that an access to 0x01C
+now ends with OKAY instead of ERROR.
+
+The release 1.2 hand-off is written from the ECO's own database and sign-off
+(run record "Release 1.2"). Figures in this document that name release 1.1
+hold for release 1.2 wherever that record gives no other.
+
 Outline and placement
 =====================
 

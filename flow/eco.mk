@@ -82,19 +82,24 @@ eco-patch: $(ECO_PATCH)/done
 # placement of the new cells, incremental global route and detailed route of the touched nets alone
 ECO_RESULTS := $(ECO_TOP)/results
 ECO_CORES ?= 8
-eco_env = TCPA_FLOW=$(FLOW_ROOT)/flow TCPA_ECO_NETS=$(ECO_PATCH)/nets.txt TCPA_ECO_REPORTS=$(ECO_TOP)/reports \
+TOP_SDC_FLOW := $(FLOW_ROOT)/constraints/tcpa_top.flow.sdc
+eco_env = TCPA_FLOW=$(FLOW_ROOT)/flow TCPA_ECO_REPORTS=$(ECO_TOP)/reports \
   TCPA_ECO_THREADS=$(ECO_CORES) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 $(eval $(call content_stamp,$(ECO_TOP)/stamps/patched,$(addprefix $(ECO_PATCH)/,edits.tcl cells.txt nets.txt)))
 $(ECO_TOP)/stamps/patched: | $(ECO_PATCH)/done
 $(eval $(call content_stamp,$(ECO_TOP)/stamps/route,$(addprefix $(FLOW_ROOT)/flow/,eco/eco_route.tcl \
-  eco/place_new.tcl lib/global_route_layers.tcl)))
+  eco/place_new.tcl lib/global_route_layers.tcl) $(TOP_SDC)))
 $(eval $(call content_stamp,$(ECO_TOP)/stamps/finish,$(FLOW_ROOT)/flow/eco/eco_finish.tcl))
 
 $(ECO_TOP)/route.done: $(ECO_TOP)/stamps/patched $(ECO_TOP)/stamps/route
 	mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs $(ECO_RESULTS)
 	$(eco_env) TCPA_ECO_START=$(TOP_RESULTS)/6_final.odb TCPA_ECO_EDITS=$(ECO_PATCH)/edits.tcl \
-	TCPA_ECO_CELLS=$(ECO_PATCH)/cells.txt TCPA_ECO_OUT=$(ECO_RESULTS)/5_2_eco_route.odb \
+	TCPA_ECO_CELLS=$(ECO_PATCH)/cells.txt TCPA_ECO_NETS=$(ECO_PATCH)/nets.txt \
+	TCPA_ECO_TOUCHED=$(ECO_RESULTS)/5_2_eco_route.nets TCPA_ECO_OUT=$(ECO_RESULTS)/5_2_eco_route.odb \
+	TCPA_ECO_LIBS="$(ECO_LIBERTY) $(TILE_TREE_VIEWS)/tcpa_tile_slow.lib $(SRAM_SLOW_LIB)" \
+	TCPA_FLOW_SDC=$(TOP_SDC_FLOW) TCPA_CONSTRAINTS=$(FLOW_ROOT)/constraints PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SETUP_SLACK_MARGIN=0.15 \
 	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_route.tcl > $(ECO_TOP)/logs/5_2_eco_route.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP)/logs/5_2_eco_route.log; exit 1; }
 	grep 'eco_route:' $(ECO_TOP)/logs/5_2_eco_route.log | tail -n 5
@@ -103,6 +108,7 @@ $(ECO_TOP)/route.done: $(ECO_TOP)/stamps/patched $(ECO_TOP)/stamps/route
 # antenna diodes on the touched nets, then fill
 $(ECO_TOP)/finish.done: $(ECO_TOP)/route.done $(ECO_TOP)/stamps/finish
 	$(eco_env) TCPA_ECO_ROUTED=$(ECO_RESULTS)/5_2_eco_route.odb TCPA_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	TCPA_ECO_NETS=$(ECO_RESULTS)/5_2_eco_route.nets \
 	TCPA_ANTENNA_MARGIN=$(ANTENNA_MARGIN) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_finish.tcl > $(ECO_TOP)/logs/5_3_eco_finish.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP)/logs/5_3_eco_finish.log; exit 1; }

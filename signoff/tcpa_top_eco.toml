@@ -8,13 +8,14 @@ odb = "build/flow/tcpa_top_eco/results/6_final.odb"
 gds = "build/flow/tcpa_top_eco/results/6_final.gds"
 
 # Release 1.2 is a functional ECO on release 1.1's routed top. The 32 stall counter flops are new
-# sinks of the clk tree's leaves, eco_hclk_diode is the antenna diode on hclk's root net, and the
-# rest are the gates of the replaced read-data and AHB state cones that the patch leaves without a
-# load, each removed with its wires.
+# sinks of the clk tree's leaves, and the rest are the gates of the replaced read-data and AHB state
+# cones that the patch leaves without a load, each removed with its wires. The antenna diode on
+# hclk's root net (eco_hclk_diode) and the diodes removed with dead gates are not listed: [frozen]
+# counts no diode as a change, and a listed name that matches no change fails.
 [frozen]
 start = "build/flow/tcpa_top/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "new stall counter flops on the clk tree, the hclk antenna diode, and the dead gates of the replaced cones"
+reason = "new stall counter flops on the clk tree, and the dead gates of the replaced cones"
 # cells that the patch removes or adds to the clock tree, written by flow/eco/frozen_except.py
 except = [
   "u_regs.input_stalls[0]$_DFFE_PN0P_",
@@ -49,10 +50,6 @@ except = [
   "u_regs.result_stalls[7]$_DFFE_PN0P_",
   "u_regs.result_stalls[8]$_DFFE_PN0P_",
   "u_regs.result_stalls[9]$_DFFE_PN0P_",
-  "eco_hclk_diode",
-  "ANTENNA_5",
-  "ANTENNA_6",
-  "ANTENNA_8",
   "_15966_",
   "_15972_",
   "_15977_",
@@ -330,7 +327,10 @@ except = [
   "place11297",
   "place11298",
   "place11364",
+  "place11378",
+  "place11428",
   "place11956",
+  "place11957",
 ]
 # end of the written list
 

@@ -11,6 +11,10 @@ source $::env(TCPA_FLOW)/lib/global_route_layers.tcl
 global_route -start_incremental
 
 # the patch
+set released [dict create]
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] 1
+}
 source $::env(TCPA_ECO_EDITS)
 global_connect
 
@@ -24,22 +28,80 @@ while {[gets $channel name] >= 0} {
 }
 close $channel
 place_new $block $new_cells
-global_route -end_incremental
 
-# only the touched nets lose their wires
-set touched {}
+# timing of the patch
+# The resizer buffers and sizes the patch alone. Every released cell is held, and so is every net that
+# the patch leaves alone, so a released gate that now drives a far load keeps its size and its net is
+# buffered instead.
+foreach library $::env(TCPA_ECO_LIBS) {
+  read_liberty $library
+}
+set ::clock_tree_built 1
+source $::env(TCPA_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set patch_nets [dict create]
 set channel [open $::env(TCPA_ECO_NETS)]
 while {[gets $channel name] >= 0} {
+  dict set patch_nets $name 1
+}
+close $channel
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $patch_nets [$net getName]] && ![string match eco_net_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+report_worst_slack -max
+report_tns
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# cells the resizer added or sized are placed again with the patch's own
+set added [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $released [$inst getName]]} {
+    dict set added [$inst getName] 1
+  }
+}
+utl::info FLW 994 "eco_route: [expr {[dict size $added] - [dict size $new_cells]}] cells added by the resizer"
+place_new $block $added
+global_route -end_incremental
+
+# only the touched nets lose their wires: those of the patch and every net of a new cell
+foreach inst [$block getInsts] {
+  if {![dict exists $released [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
+        dict set patch_nets [$net getName] 1
+      }
+    }
+  }
+}
+set touched {}
+set listing [open $::env(TCPA_ECO_TOUCHED) w]
+foreach name [lsort [dict keys $patch_nets]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 990 "eco_route: touched net $name is not in the patched database"
+    continue
   }
+  puts $listing $name
   lappend touched $net
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-close $channel
+close $listing
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 utl::info FLW 991 "eco_route: [llength $touched] touched nets routed again"
 

@@ -15,11 +15,11 @@ def main():
     arguments = parser.parse_args()
 
     report = json.load(open(arguments.report))
-    names = []
-    for entry in report["added"]:
-        if entry["master"].startswith("sg13g2_sdf") or entry["name"] == "eco_hclk_diode":
-            names.append(entry["name"].replace("\\", ""))
-    names += sorted(entry["name"].replace("\\", "") for entry in report["removed"])
+    # sign-off counts neither an added nor a removed antenna diode as a change, and fails a listed name
+    # that matches none, so diodes stay off the list
+    names = [entry["name"].replace("\\", "") for entry in report["added"] if entry["master"].startswith("sg13g2_sdf")]
+    names += sorted(entry["name"].replace("\\", "") for entry in report["removed"]
+                    if entry["master"] != "sg13g2_antennanp")
     lines = [BEGIN, "except = ["]
     lines += [f'  "{name}",' for name in names]
     lines += ["]", END]

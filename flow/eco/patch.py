@@ -15,6 +15,9 @@ WIDTH = 1 << 16
 MASK = (1 << WIDTH) - 1
 RARE = 48
 MAX_FANOUT = 8
+# loads within NEAR of a released driver join its net; a tap buffer serves loads within FAR of it
+NEAR = 50000
+FAR = 400000
 SEQUENTIAL = ("ff", "latch", "statetable", "clock_gating_integrated_cell")
 
 
@@ -602,6 +605,7 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
     reused = set()
     taps = defaultdict(list)
     points = {}
+    pinned = {"eco_hclk_diode"}
     moved_loads = []
 
     def location(iterm):
@@ -657,7 +661,7 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
         # a released net with room for one more load, else a new buffer on the nearest one with room
         kind = "leaf" if source is not None else bit
         for net in taps.get((signature, kind), []):
-            if spare(net) > 0:
+            if spare(net) > 0 and math.dist(point, points[old.driver(net).getInst().getName()]) < FAR:
                 return net
         choices = []
         for net in copies(source) if source is not None else by_signature.get(signature, []):
@@ -676,10 +680,13 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
         reused.add(net.getId())
         if source is None:
             pairs.append((bit, net.getName()))
-        if spare(net) > 1 or (spare(net) == 1 and distance < 50000):
+        if spare(net) > 0 and distance < NEAR:
             return net
-        # a full net hands its nearest load to the new buffer, so its fanout stays within the limit
-        buffer = make_cell("sg13g2_buf_4", owner, point)
+        # A far load or a full net gets a buffer beside the released driver, which then drives the new
+        # loads, so a released gate never sees a long new wire. A full net hands its nearest load to
+        # the buffer, so its fanout stays within the limit.
+        buffer = make_cell("sg13g2_buf_4", owner, centre(old.driver(net).getInst()))
+        pinned.add(buffer.getName())
         output = make_net()
         buffer.findITerm("X").connect(output)
         if spare(net) < 1:
@@ -903,7 +910,7 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
     new_names = {inst.getName() for inst, _ in new_cells}
     for _ in range(30):
         for inst, _ in new_cells:
-            if inst.getName() == "eco_hclk_diode":
+            if inst.getName() in pinned:
                 continue
             xs, ys = [], []
             for iterm in inst.getITerms():
