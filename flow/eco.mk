@@ -90,7 +90,7 @@ $(eval $(call content_stamp,$(ECO_TOP)/stamps/patched,$(addprefix $(ECO_PATCH)/,
 $(ECO_TOP)/stamps/patched: | $(ECO_PATCH)/done
 $(eval $(call content_stamp,$(ECO_TOP)/stamps/route,$(addprefix $(FLOW_ROOT)/flow/,eco/eco_route.tcl \
   eco/place_new.tcl lib/global_route_layers.tcl) $(TOP_SDC)))
-$(eval $(call content_stamp,$(ECO_TOP)/stamps/finish,$(FLOW_ROOT)/flow/eco/eco_finish.tcl))
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/finish,$(FLOW_ROOT)/flow/eco/eco_finish.tcl $(FLOW_ROOT)/flow/eco.mk))
 
 $(ECO_TOP)/route.done: $(ECO_TOP)/stamps/patched $(ECO_TOP)/stamps/route
 	mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs $(ECO_RESULTS)
@@ -107,24 +107,46 @@ $(ECO_TOP)/route.done: $(ECO_TOP)/stamps/patched $(ECO_TOP)/stamps/route
 
 # antenna diodes on the touched nets, then fill
 $(ECO_TOP)/finish.done: $(ECO_TOP)/route.done $(ECO_TOP)/stamps/finish
-	$(eco_env) TCPA_ECO_ROUTED=$(ECO_RESULTS)/5_2_eco_route.odb TCPA_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	$(eco_env) TCPA_ECO_ROUTED=$(ECO_RESULTS)/5_2_eco_route.odb TCPA_ECO_OUT=$(ECO_RESULTS)/5_3_eco_finish.odb \
 	TCPA_ECO_NETS=$(ECO_RESULTS)/5_2_eco_route.nets \
 	TCPA_ANTENNA_MARGIN=$(ANTENNA_MARGIN) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_finish.tcl > $(ECO_TOP)/logs/5_3_eco_finish.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP)/logs/5_3_eco_finish.log; exit 1; }
 	grep 'eco_route:' $(ECO_TOP)/logs/5_3_eco_finish.log | tail -n 5
+	touch $@
+
+# setup repair of the patch on its extracted routes, the last violations, then fill again
+# The routes are extracted with the kit's OpenRCX rules and cut resistances in a session of their own,
+# and read back as SPEF, since timing reads no parasitics straight from the extractor.
+ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ECO_CUT_OHMS := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/fix,$(addprefix $(FLOW_ROOT)/flow/eco/,eco_fix.tcl extract.tcl)))
+
+$(ECO_TOP)/fix.done: $(ECO_TOP)/finish.done $(ECO_TOP)/stamps/fix
+	TCPA_ECO_FINISHED=$(ECO_RESULTS)/5_3_eco_finish.odb TCPA_ECO_SPEF=$(ECO_RESULTS)/5_3_eco_finish.spef \
+	RCX_RULES=$(ECO_RCX_RULES) TCPA_CUT_OHMS="$(ECO_CUT_OHMS)" \
+	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/extract.tcl > $(ECO_TOP)/logs/5_4_eco_extract.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP)/logs/5_4_eco_extract.log; exit 1; }
+	$(eco_env) TCPA_ECO_SPEF=$(ECO_RESULTS)/5_3_eco_finish.spef TCPA_ECO_START=$(TOP_RESULTS)/6_final.odb TCPA_ECO_FINISHED=$(ECO_RESULTS)/5_3_eco_finish.odb \
+	TCPA_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb TCPA_ECO_LIBS="$(ECO_LIBERTY) $(TILE_TREE_VIEWS)/tcpa_tile_slow.lib $(SRAM_SLOW_LIB)" \
+	TCPA_FLOW_SDC=$(TOP_SDC_FLOW) TCPA_CONSTRAINTS=$(FLOW_ROOT)/constraints PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SETUP_SLACK_MARGIN=0.15 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_fix.tcl > $(ECO_TOP)/logs/5_4_eco_fix.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP)/logs/5_4_eco_fix.log; exit 1; }
+	grep 'eco_fix:\|worst slack\|^tns' $(ECO_TOP)/logs/5_4_eco_fix.log
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	touch $@
 
 # the final report, extraction and GDS of the ECO, by the flow's own steps
-$(ECO_TOP)/final.done: $(ECO_TOP)/finish.done $(TILE)/final.done
+$(ECO_TOP)/final.done: $(ECO_TOP)/fix.done $(TILE)/final.done
 	$(call orfs,tcpa_top_eco,do-6_final.sdc do-6_report,tcpa_top_eco)
 	$(call orfs,tcpa_top_eco,do-gds,tcpa_top_eco)
 	touch $@
 
-.PHONY: eco-route eco-finish eco-final
+.PHONY: eco-route eco-finish eco-fix eco-final
 eco-route: $(ECO_TOP)/route.done
 eco-finish: $(ECO_TOP)/finish.done
+eco-fix: $(ECO_TOP)/fix.done
 eco-final: $(ECO_TOP)/final.done
 
 # the ECO's sign-off; its [frozen] except list must be the patch's own
