@@ -39,9 +39,9 @@ check that reads the LEF passes at that pin (section "Antenna data"). Software
 that never accesses 0x01C sees no difference, except that an access to 0x01C
 now ends with OKAY instead of ERROR.
 
-The release 1.2 hand-off is written from the ECO's own database and sign-off
-(run record "Release 1.2"). Figures in this document that name release 1.1
-hold for release 1.2 wherever that record gives no other.
+Release 1.2 is not signed off (run record "Release 1.2"), and no hand-off
+folder has been written for it. Every figure in this document is release
+1.1's.
 
 Outline and placement
 =====================

@@ -115,7 +115,7 @@ $(ECO_TOP)/finish.done: $(ECO_TOP)/route.done $(ECO_TOP)/stamps/finish
 	grep 'eco_route:' $(ECO_TOP)/logs/5_3_eco_finish.log | tail -n 5
 	touch $@
 
-# setup repair of the patch on its extracted routes, the last violations, then fill again
+# setup repair of the patch on its extracted routes, the last violations, then fill again (open)
 # The routes are extracted with the kit's OpenRCX rules and cut resistances in a session of their own,
 # and read back as SPEF, since timing reads no parasitics straight from the extractor.
 ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -134,11 +134,15 @@ $(ECO_TOP)/fix.done: $(ECO_TOP)/finish.done $(ECO_TOP)/stamps/fix
 	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_fix.tcl > $(ECO_TOP)/logs/5_4_eco_fix.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP)/logs/5_4_eco_fix.log; exit 1; }
 	grep 'eco_fix:\|worst slack\|^tns' $(ECO_TOP)/logs/5_4_eco_fix.log
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	touch $@
 
 # the final report, extraction and GDS of the ECO, by the flow's own steps
-$(ECO_TOP)/final.done: $(ECO_TOP)/fix.done $(TILE)/final.done
+# The setup repair is not part of the chain yet: the resizer stops on the routed database (RSZ-0074,
+# no tree from global routes for a released net that keeps its wires), so release 1.2 is built from
+# the finished database.
+$(ECO_TOP)/final.done: $(ECO_TOP)/finish.done $(TILE)/final.done
+	cp $(ECO_RESULTS)/5_3_eco_finish.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(call orfs,tcpa_top_eco,do-6_final.sdc do-6_report,tcpa_top_eco)
 	$(call orfs,tcpa_top_eco,do-gds,tcpa_top_eco)
 	touch $@

@@ -157,6 +157,24 @@ slow Liberty.
      - 0
      - see the record
      - same layouts as release 1.0
+   * - :doc:`release_1.2` first ECO layout
+     - ae7d113
+     - top
+     - ECO to GDS, signoff
+     - -3.258 / 426.5 (436 endpoints)
+     - +0.054
+     - 0
+     - 0 (router)
+     - 710 cells added, 281 removed
+   * - :doc:`release_1.2` second ECO layout
+     - 153f95d
+     - top
+     - ECO to GDS, signoff
+     - -1.330 / 7.907 (13 endpoints)
+     - +0.054
+     - 0
+     - 0 markers (main decks)
+     - 414,820, 77.2%
 
 Release 1 was built from a clean clone of 3ddc32c with
 ``make tile-place-repair top-place-route pictures`` on 4 cores in 22 minutes of
@@ -188,6 +206,7 @@ The records:
 - :doc:`scan_capture`: the capture mode, its protocol and the capture simulation of both netlists
 - :doc:`timing_views`: views with sign-off's derates, against sign-off and flat timing
 - :doc:`release_1.1`: release 1.1, its run and the comparison with release 1.0
+- :doc:`release_1.2`: the stream stall counters and the ``hclk`` diode as an ECO, not signed off
 - ``signoff.csv``: the main figures of the recorded sign-off runs, written by ``signoff run --record``
 
 

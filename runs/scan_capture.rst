@@ -72,6 +72,22 @@ Bad inputs:
 - A top run that pulses ``clk`` and ``hclk`` in the same capture cycle fails
   on the protocol assertion in both simulations.
 
+Directed patterns
+-----------------
+
+``capture.py --directed N`` adds N patterns after the random ones, each of
+which loads a configuration write through the chains (at the tile the
+configuration bus registers, at the top also the register block's request),
+so that the capture clock opens the configuration clock gates. Every register
+that the write loads starts at the complement of its new value. ``make
+capture-sim`` adds 29 (``CAPTURE_DIRECTED``). On the release 1.1 netlists the
+share of register bits that changed value rose at the tile from 1,260 of
+2,551 (49.4%) to 2,549 (99.9%) in a full netlist run with 0 mismatches. At the
+top the RTL reference over all 129 patterns gives 9,799 of 18,345 (53.4%)
+before and 17,809 (97.1%) after, and 3 of them were run on the netlist with 0
+mismatches. The random patterns are unchanged, so the release 1.1 figures stay
+comparable.
+
 Not covered
 -----------
 

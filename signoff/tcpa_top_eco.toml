@@ -343,10 +343,11 @@ max = 2072
 figure = "cells_moved"
 max = 0
 
-# nets rerouted: at most the nets whose pins the patch changes, with the antenna diodes' nets
+# nets rerouted: at most the nets whose wires the ECO removes, those whose pins the patch or the
+# resizer changes (build/flow/tcpa_top_eco/results/5_2_eco_route.nets)
 [[goal]]
 figure = "nets_rerouted"
-max = 1206
+max = 1487
 
 # release 1.1's die
 [[goal]]

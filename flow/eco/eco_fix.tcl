@@ -21,6 +21,8 @@ foreach library $::env(TCPA_ECO_LIBS) {
 set ::clock_tree_built 1
 source $::env(TCPA_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# the resizer estimates the nets it changes from placement, and the extraction annotates the rest
+estimate_parasitics -placement
 read_spef $::env(TCPA_ECO_SPEF)
 report_worst_slack -max
 report_tns
@@ -64,7 +66,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
+# the resizer's buffering moves plan from global routes, so they are made first
+global_route
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 report_worst_slack -max
 report_tns
@@ -82,9 +85,11 @@ foreach inst [$block getInsts] {
     dict set changed [$inst getName] 1
   }
 }
+# The routes are planned again once the resizer is done. Released nets keep their wires and only the
+# touched ones are routed.
 place_new $block $changed
 global_connect
-global_route -end_incremental
+global_route
 # nets whose pins changed, and every net of a new or resized cell, lose their wires
 set touched [dict create]
 foreach inst [$block getInsts] {

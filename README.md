@@ -24,7 +24,15 @@ lock check has nothing to compare in that clone and passes in CI. The release
 record, with the comparison against release 1.0, is
 [runs/release_1.1.rst](runs/release_1.1.rst).
 
-The figures below come from that run unless the row names another.
+**Release 1.2** (the stream stall counters and an antenna diode on `hclk`, as
+an ECO on release 1.1's routed top) is built but **not signed off**. Its
+sign-off (`make eco-signoff`) passes every check but setup: 13 endpoints of the
+7 ns `hclk`-to-`clk` bound miss by 1.33 ns at the slow corner, and the
+rerouted nets exceed their goal. Both stand in `signoff/pending`, and the
+record is [runs/release_1.2.rst](runs/release_1.2.rst). Release 1.1 stays the
+signed-off release.
+
+The figures below come from the release 1.1 run unless the row names another.
 
 ### Releases
 
@@ -34,6 +42,7 @@ repository.
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | d93bfbe | both levels signed off on the layouts with the antenna stage before fill (runs/release_1.0.rst) |
+| 1.2, not signed off | the commit that adds runs/release_1.2.rst | `STREAM_STALLS` at 0x01C and a diode on `hclk`, an ECO on release 1.1's routed top: 995 cells added, 281 removed, none moved; setup at the crossing bound -1.33 ns (runs/release_1.2.rst) |
 | 1.1 | 276dda0 (built from fe19ac9) | layouts unchanged. Timing views that carry sign-off's derates, clock slew and measured clock tree paths, checked against sign-off and flat timing. A shift view of the top's own. Antenna figures in both LEFs. A capture mode timed at both levels and a capture simulation of both netlists. A hand-off folder written afresh with a manifest. The tile's Metal4 straps covered by the EM check. The buffer path judged on every lane word. The top's DRC with the extra decks run to a verdict (runs/release_1.1.rst) |
 
 **RTL freeze** is declared at 76c5e75. The RTL is that of 9f019ab, unchanged
@@ -90,11 +99,16 @@ boundary within 20 ps above and 0.1 ns below flat timing.
 
 Open and weak points:
 
-- `hclk` has no antenna diode at the top. Summed from the LEF's partial
-  areas, its net inside the macro reads a cumulative ratio of 269.5 against
-  the Metal4 limit of 200 before any chip wire, although the layer-ordered
-  check on the database leaves 67.3 (runs/lef_antenna.rst). A diode changes
-  the layout and is left for a later release.
+- Release 1.2 is not signed off. Its patch strings tap buffers onto the read
+  path of `u_regs.ack_rdata`, which misses the 7 ns crossing bound by 1.33 ns,
+  and the setup repair on the routed database (`make eco-fix`) stops in the
+  resizer (RSZ-0074). Its capture simulation did not compare the 32 new flops,
+  its extra-deck DRC, flat timing, EM, IR split and hand-off were not run, and
+  its clean-clone run stopped before sign-off (runs/release_1.2.rst).
+- In release 1.1 `hclk` has no antenna diode at the top. Summed from the
+  LEF's partial areas, its net inside the macro reads a cumulative ratio of
+  269.5 against the Metal4 limit of 200 before any chip wire. The release 1.2
+  layout has the diode, which gives a headroom of 40,037.
 - The top's views are exact behind `sg13g2_buf_4` and into 20 fF, the
   specification's port driver and load. Other drivers and loads read the
   tables' slopes, timed from ideal ramps (runs/timing_views.rst).
@@ -160,7 +174,8 @@ that the committed cases equal a fresh generation by the reference model, runs
 the four-state simulation, proves the crossbar select property
 (`make select-proof`) and the two mutants' equivalence (`make mutant-proofs`,
 both SymbiYosys), runs the probe testbench on the RTL (`make bench-probe`),
-runs `signoff run --only lock,design,bench,mutants,coverage` on both levels,
+runs `signoff run --only lock,design,bench,mutants,coverage` on both levels
+and on the patched RTL of release 1.2,
 takes the tile through detailed placement and its clock tree, runs
 `signoff run --early` on the placed tile and on the top's netlist, holds the
 placed tile to its floorplan and scan targets, and checks the top's pin order
@@ -177,7 +192,17 @@ sign-off's output (`own-checks-signoff`: flat timing, clock skew, the tile
 boundary, electromigration, IR split, the hand-off with the top's views, its
 view check and the LEF antenna data, idle power).
 `SIGNOFF_FLAGS=--release` gives sign-off's release bars and `--record`
-rewrites runs/signoff.csv. It is not part of CI. Two checks run outside it,
+rewrites runs/signoff.csv. It is not part of CI.
+
+Release 1.1 is built by `make signoff`. Release 1.2 is built on that build by
+`make eco-signoff`: `eco-source` applies the patches in `eco/` to a copy of the
+sources under `build/eco`, `eco-synth` resynthesises it, `eco-patch` proves
+and copies the changed cones into release 1.1's final database
+(`flow/eco/patch.py`), `eco-route`, `eco-finish` and `eco-final` place, route,
+add diodes and fill, and write the GDS, and `eco-signoff` runs
+`signoff/tcpa_top_eco.toml`. `make eco-checks` runs the own checks on the ECO
+layout, and `make eco-drc-full-top` its extra-deck DRC. CI runs the patched
+RTL's function checks (`make eco-function`). Two checks run outside it,
 on the same build, because of their length: `make drc-full-top` runs the
 top's DRC with the kit's extra rule decks (1 hour 50 minutes on 8 cores), and
 `make capture-sim` simulates scan capture on both final netlists. `make
