@@ -131,7 +131,17 @@ report of an earlier run in this build folder that had failed, and
 removes, because detailed routing of those nets rerouted about 790 released
 neighbours. Both misses stand in ``signoff/pending``.
 
-@@FINAL@@
+After the tile's sign-off was run again in this build folder (``SIGNOFF PASS
+tcpa_tile: 29 passed``), ``make eco-signoff ECO_SIGNOFF_FLAGS=--record`` on
+the same layout wrote the ECO's rows of ``runs/signoff.csv``:
+
+.. code-block:: none
+
+   OPEN  slack        48 of 51 items passed, 163 s
+   OPEN  goals        8 of 9 items passed, 0 s
+   SIGNOFF OPEN tcpa_top_eco (not signed off): 29 passed; open: slack, goals; not applicable: rebuilt, faults, record
+
+No run with ``--release`` was made, since two items are open.
 
 Before and after
 ----------------

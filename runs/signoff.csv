@@ -37,3 +37,23 @@ tcpa_top,setup_slack_ns,0.485755
 tcpa_top,synth_cells,18074
 tcpa_top,timed_endpoints,22748
 tcpa_top,wire_length_um,1.94895e+06
+tcpa_top_eco,bench_cycles,1009
+tcpa_top_eco,bench_in_beats_per_cycle,1
+tcpa_top_eco,bench_macs_per_cycle,12
+tcpa_top_eco,bench_out_beats_per_cycle,1
+tcpa_top_eco,bench_window_end_ns,16180.6
+tcpa_top_eco,bench_window_start_ns,8706.9
+tcpa_top_eco,cell_area_um2,414817
+tcpa_top_eco,core_area_um2,5.68892e+06
+tcpa_top_eco,die_area_um2,5.77334e+06
+tcpa_top_eco,excepted_endpoints,4368
+tcpa_top_eco,exceptions,18
+tcpa_top_eco,hold_slack_ns,0.054098
+tcpa_top_eco,max_delays_ns,7
+tcpa_top_eco,multicycles,3
+tcpa_top_eco,period_ns,7.407
+tcpa_top_eco,power_mw,103.943
+tcpa_top_eco,setup_slack_ns,-1.33018
+tcpa_top_eco,synth_cells,18323
+tcpa_top_eco,timed_endpoints,22972
+tcpa_top_eco,wire_length_um,2.05033e+06
