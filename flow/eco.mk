@@ -97,9 +97,9 @@ $(ECO_TOP)/route.done: $(ECO_TOP)/stamps/patched $(ECO_TOP)/stamps/route
 	$(eco_env) TCPA_ECO_START=$(TOP_RESULTS)/6_final.odb TCPA_ECO_EDITS=$(ECO_PATCH)/edits.tcl \
 	TCPA_ECO_CELLS=$(ECO_PATCH)/cells.txt TCPA_ECO_NETS=$(ECO_PATCH)/nets.txt \
 	TCPA_ECO_TOUCHED=$(ECO_RESULTS)/5_2_eco_route.nets TCPA_ECO_OUT=$(ECO_RESULTS)/5_2_eco_route.odb \
+	TCPA_ECO_REACH=$(ECO_RESULTS)/5_2_eco_route.reach \
 	TCPA_ECO_LIBS="$(ECO_LIBERTY) $(TILE_TREE_VIEWS)/tcpa_tile_slow.lib $(SRAM_SLOW_LIB)" \
 	TCPA_FLOW_SDC=$(TOP_SDC_FLOW) TCPA_CONSTRAINTS=$(FLOW_ROOT)/constraints PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	SETUP_SLACK_MARGIN=0.15 \
 	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_route.tcl > $(ECO_TOP)/logs/5_2_eco_route.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP)/logs/5_2_eco_route.log; exit 1; }
 	grep 'eco_route:' $(ECO_TOP)/logs/5_2_eco_route.log | tail -n 5
@@ -108,7 +108,8 @@ $(ECO_TOP)/route.done: $(ECO_TOP)/stamps/patched $(ECO_TOP)/stamps/route
 # antenna diodes on the touched nets, then fill
 $(ECO_TOP)/finish.done: $(ECO_TOP)/route.done $(ECO_TOP)/stamps/finish
 	$(eco_env) TCPA_ECO_ROUTED=$(ECO_RESULTS)/5_2_eco_route.odb TCPA_ECO_OUT=$(ECO_RESULTS)/5_3_eco_finish.odb \
-	TCPA_ECO_NETS=$(ECO_RESULTS)/5_2_eco_route.nets \
+	TCPA_ECO_NETS=$(ECO_RESULTS)/5_2_eco_route.nets TCPA_ECO_REACH_IN=$(ECO_RESULTS)/5_2_eco_route.reach \
+	TCPA_ECO_REACH_OUT=$(ECO_RESULTS)/5_3_eco_finish.reach \
 	TCPA_ANTENNA_MARGIN=$(ANTENNA_MARGIN) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_finish.tcl > $(ECO_TOP)/logs/5_3_eco_finish.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP)/logs/5_3_eco_finish.log; exit 1; }
@@ -157,11 +158,13 @@ eco-final: $(ECO_TOP)/final.done
 ECO_SIGNOFF_FLAGS ?=
 
 .PHONY: eco-except eco-except-check eco-signoff eco
-eco-except: $(ECO_PATCH)/done
-	$(PYTHON) $(FLOW_ROOT)/flow/eco/frozen_except.py $(ECO_PATCH)/report.json signoff/tcpa_top_eco.toml
+eco-except: $(ECO_TOP)/finish.done
+	$(PYTHON) $(FLOW_ROOT)/flow/eco/frozen_except.py $(ECO_PATCH)/report.json signoff/tcpa_top_eco.toml \
+	  --reach $(ECO_RESULTS)/5_3_eco_finish.reach
 
-eco-except-check: $(ECO_PATCH)/done
-	$(PYTHON) $(FLOW_ROOT)/flow/eco/frozen_except.py $(ECO_PATCH)/report.json signoff/tcpa_top_eco.toml --check
+eco-except-check: $(ECO_TOP)/finish.done
+	$(PYTHON) $(FLOW_ROOT)/flow/eco/frozen_except.py $(ECO_PATCH)/report.json signoff/tcpa_top_eco.toml \
+	  --reach $(ECO_RESULTS)/5_3_eco_finish.reach --check
 
 eco-signoff: $(ECO_TOP)/final.done eco-except-check
 	$(SIGNOFF) run signoff/tcpa_top_eco.toml -j $(SIGNOFF_TOP_CORES) -v $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tcpa_top_eco

@@ -174,3 +174,14 @@ eco-drc-full-top:
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tcpa_top_eco.toml > $(ECO_DRC_FULL)/tcpa_top_eco.toml
 	! cmp -s signoff/tcpa_top_eco.toml $(ECO_DRC_FULL)/tcpa_top_eco.toml
 	$(SIGNOFF) run $(ECO_DRC_FULL)/tcpa_top_eco.toml --only drc -j $(DRC_FULL_CORES) -v --out $(ECO_DRC_FULL)/signoff
+
+# scan capture of the ECO top's netlist against the patched RTL, outside eco-checks; hours at
+# ECO_CAPTURE_JOBS=6. The released tile's netlist stands in each tile.
+ECO_CAPTURE_JOBS ?= 6
+
+.PHONY: eco-capture
+eco-capture:
+	$(call eco_checks_need,$(ECO_CHECKS_NETLIST) $(ECO_CHECKS_SOURCE)/rtl/tcpa_pkg.sv)
+	$(PYTHON) tb/capture/capture.py --jobs $(ECO_CAPTURE_JOBS) --top tcpa_top --rtl $(ECO_CHECKS_SOURCE)/rtl \
+	  --netlist $(ECO_CHECKS_NETLIST) --netlist $(TILE_NETLIST) --out $(ECO_CHECKS_OUT)/capture \
+	  --directed $(CAPTURE_DIRECTED)

@@ -343,8 +343,10 @@ max = 2072
 figure = "cells_moved"
 max = 0
 
-# nets rerouted: at most the nets whose wires the ECO removes, those whose pins the patch or the
-# resizer changes (build/flow/tcpa_top_eco/results/5_2_eco_route.nets)
+# nets rerouted, written by flow/eco/frozen_except.py from build/flow/tcpa_top_eco/results/5_3_eco_finish.reach:
+# the nets whose wires the ECO removes (those whose pins the patch, the resizer or a diode changes) and
+# the released nets whose global-route guides share a routing cell and layer with theirs, where the
+# detailed router can meet a new wire and reroute a neighbour
 [[goal]]
 figure = "nets_rerouted"
 max = 1487

@@ -18,6 +18,13 @@ close $channel
 # released flow, and its net is routed again. The router can also reroute a released neighbour, so a
 # released net over the limit gets one too.
 set margin $::env(TCPA_ANTENNA_MARGIN)
+# nets that the route stage may reroute, and every net that a diode here joins
+set reach [dict create]
+set channel [open $::env(TCPA_ECO_REACH_IN)]
+while {[gets $channel name] >= 0} {
+  dict set reach $name 1
+}
+close $channel
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 for {set round 0} {$round < 3} {incr round} {
@@ -74,6 +81,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set reach $net_name 1
     utl::info FLW 992 "eco_route: diode at $pin on $net_name"
     incr diodes
   }
@@ -84,6 +92,12 @@ for {set round 0} {$round < 3} {incr round} {
 }
 check_antennas -report_file $reports/eco_antennas.log
 utl::info FLW 993 "eco_route: $diodes antenna diodes on touched nets"
+set channel [open $::env(TCPA_ECO_REACH_OUT) w]
+foreach name [lsort [dict keys $reach]] {
+  puts $channel $name
+}
+close $channel
+utl::info FLW 989 "eco_route: [dict size $reach] nets within reach of the ECO's routes"
 
 # fill and the finished database
 filler_placement $::env(FILL_CELLS)

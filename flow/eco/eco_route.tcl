@@ -55,8 +55,13 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+# Placement estimates read the patch's crossing paths optimistic: the second layout read +0.12 ns here
+# and -1.33 ns at sign-off, on a path that a weak gate drove over a long wire. The patch is repaired
+# to a margin of its own, which costs area on its own paths alone. Buffer removal is left out, so that
+# no tap is taken off and its loads hung back on a released gate.
+set patch_margin 0.6
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $patch_margin -skip_pin_swap -skip_buffer_removal
 report_worst_slack -max
 report_tns
 foreach inst [$block getInsts] {
@@ -88,6 +93,63 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# reach of the new routes
+# The router reroutes a released net only where it meets a new wire. The nets that it may reroute are
+# the touched ones and every released net whose global-route guide shares a routing cell and layer
+# with a touched net's guide. Their names bound the ECO's rerouted nets.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc guide_cells {net} {
+  set cells {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    set x0 [lsearch -sorted -integer -bisect $::grid_x [$box xMin]]
+    set x1 [lsearch -sorted -integer -bisect $::grid_x [expr {[$box xMax] - 1}]]
+    set y0 [lsearch -sorted -integer -bisect $::grid_y [$box yMin]]
+    set y1 [lsearch -sorted -integer -bisect $::grid_y [expr {[$box yMax] - 1}]]
+    for {set x [expr {max($x0, 0)}]} {$x <= $x1} {incr x} {
+      for {set y [expr {max($y0, 0)}]} {$y <= $y1} {incr y} {
+        lappend cells "$layer $x $y"
+      }
+    }
+  }
+  return $cells
+}
+set covered [dict create]
+foreach name [dict keys $patch_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    foreach cell [guide_cells $net] {
+      dict set covered $cell 1
+    }
+  }
+}
+set reach [open $::env(TCPA_ECO_REACH) w]
+set neighbours 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $patch_nets $name]} {
+    if {[$block findNet $name] ne "NULL"} {
+      puts $reach $name
+    }
+    continue
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach cell [guide_cells $net] {
+    if {[dict exists $covered $cell]} {
+      puts $reach $name
+      incr neighbours
+      break
+    }
+  }
+}
+close $reach
+utl::info FLW 990 "eco_route: $neighbours released nets share a routing cell and layer with the touched nets"
+
 set touched {}
 set listing [open $::env(TCPA_ECO_TOUCHED) w]
 foreach name [lsort [dict keys $patch_nets]] {

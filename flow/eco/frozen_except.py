@@ -5,12 +5,15 @@ import sys
 
 BEGIN = "# cells that the patch removes or adds to the clock tree, written by flow/eco/frozen_except.py"
 END = "# end of the written list"
+BOUND = re.compile(r"(# nets rerouted, written by flow/eco/frozen_except\.py[^\n]*\n(?:#[^\n]*\n)*\[\[goal\]\]\n"
+                   r"figure = \"nets_rerouted\"\nmax = )(\d+)")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="the [frozen] except list of the ECO's sign-off configuration")
+    parser = argparse.ArgumentParser(description="the [frozen] except list and the rerouted-net bound of the ECO's sign-off configuration")
     parser.add_argument("report", help="report.json of flow/eco/patch.py")
     parser.add_argument("config", help="signoff/tcpa_top_eco.toml")
+    parser.add_argument("--reach", required=True, help="nets within reach of the ECO's routes, one a line")
     parser.add_argument("--check", action="store_true", help="fail if the configuration holds another list")
     arguments = parser.parse_args()
 
@@ -31,15 +34,23 @@ def main():
         print(f"frozen_except: {arguments.config} has no written list", file=sys.stderr)
         sys.exit(1)
     updated = pattern.sub(lambda _: block, text)
+    reach = [line for line in open(arguments.reach).read().splitlines() if line.strip()]
+    if not reach:
+        print(f"frozen_except: {arguments.reach} names no net", file=sys.stderr)
+        sys.exit(1)
+    if not BOUND.search(updated):
+        print(f"frozen_except: {arguments.config} has no written nets_rerouted goal", file=sys.stderr)
+        sys.exit(1)
+    updated = BOUND.sub(lambda match: match.group(1) + str(len(reach)), updated)
     if arguments.check:
         if updated != text:
             print(f"frozen_except: the list in {arguments.config} differs from the patch, rerun without --check",
                   file=sys.stderr)
             sys.exit(1)
-        print(f"frozen_except: {len(names)} names agree with the patch")
+        print(f"frozen_except: {len(names)} names and a bound of {len(reach)} rerouted nets agree with the patch")
         return
     open(arguments.config, "w").write(updated)
-    print(f"frozen_except: {len(names)} names written")
+    print(f"frozen_except: {len(names)} names and a bound of {len(reach)} rerouted nets written")
 
 
 if __name__ == "__main__":

@@ -599,7 +599,6 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
                 fail(f"no master {name}")
         return masters[name]
 
-    added_loads = defaultdict(int)
     new_cells = []
     new_nets = []
     reused = set()
@@ -624,11 +623,10 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
         return inst
 
     def spare(net):
-        return MAX_FANOUT - signal_loads(net) - added_loads[net.getId()]
+        return MAX_FANOUT - signal_loads(net)
 
     def connect(iterm, net):
         iterm.connect(net)
-        added_loads[net.getId()] += 1
 
     def copies(source):
         # the net of a register, port or macro pin, and every net behind buffers on it
@@ -657,6 +655,15 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
                         queue.append(output)
         return nets
 
+    tap_root = {}
+    tap_depth = {}
+
+    def is_tap(iterm):
+        return iterm.getInst().getName() in pinned and iterm.getInst().getName() != "eco_hclk_diode"
+
+    def new_loads(net):
+        return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
     def released(signature, point, owner, source=None, bit=None):
         # a released net with room for one more load, else a new buffer on the nearest one with room
         kind = "leaf" if source is not None else bit
@@ -683,24 +690,39 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
         if spare(net) > 0 and distance < NEAR:
             return net
         # A far load or a full net gets a buffer beside the released driver, which then drives the new
-        # loads, so a released gate never sees a long new wire. A full net hands its nearest load to
-        # the buffer, so its fanout stays within the limit.
+        # loads, so a released gate never sees a long new wire. The taps of one net form a tree: the
+        # first hangs on the net, later ones on the shallowest tap that still drives a new gate, which
+        # hands that gate to the new tap. A tap never moves behind another, so no string of taps grows.
+        # A full net with no tap yet hands one load to the first tap, a new gate where it has one.
+        own = [tap for tap in taps.get((signature, kind), []) if tap_root[tap.getId()] == net.getId()]
+        parent = net
+        on_net = True
+        if spare(net) < 1 and own:
+            movable = [tap for tap in own if any(not is_tap(iterm) for iterm in new_loads(tap))]
+            if not movable:
+                fail(f"the taps of {net.getName()} hold no new gate to hand on")
+            parent = min(movable, key=lambda tap: (tap_depth[tap.getId()], tap.getId()))
+            on_net = False
         buffer = make_cell("sg13g2_buf_4", owner, centre(old.driver(net).getInst()))
         pinned.add(buffer.getName())
         output = make_net()
         buffer.findITerm("X").connect(output)
-        if spare(net) < 1:
-            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
-                     and iterm.getInst().getMaster().getName() != "sg13g2_antennanp"]
-            added = [iterm for iterm in loads if iterm.getInst().getName() in points]
+        tap_root[output.getId()] = net.getId()
+        tap_depth[output.getId()] = 1 if on_net else 1 + tap_depth[parent.getId()]
+        if spare(parent) < 1:
+            if on_net:
+                loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
+                         and iterm.getInst().getMaster().getName() != "sg13g2_antennanp"]
+            else:
+                loads = new_loads(parent)
+            added = [iterm for iterm in loads if iterm.getInst().getName() in points and not is_tap(iterm)]
             moved = min(added or loads, key=lambda iterm: math.dist(point, location(iterm)))
             moved.disconnect()
             moved.connect(output)
             if not added:
                 moved_loads.append({"pin": f"{moved.getInst().getName()}/{moved.getMTerm().getName()}",
-                                    "from": net.getName()})
-            added_loads[net.getId()] -= 1
-        connect(buffer.findITerm("A"), net)
+                                    "from": parent.getName()})
+        connect(buffer.findITerm("A"), parent)
         taps[(signature, kind)].append(output)
         return output
 
@@ -906,7 +928,8 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
     diode = make_cell("sg13g2_antennanp", "hclk antenna", centre(first_gate[0].getInst()), name="eco_hclk_diode")
     diode.findITerm("A").connect(hclk)
 
-    # starting places: each new cell at the mean of the cells it connects to
+    # starting places: each new cell at the mean of the cells it connects to, leaving out the nets that
+    # a tap drives, since a tap is there to drive the long wire to its loads
     new_names = {inst.getName() for inst, _ in new_cells}
     for _ in range(30):
         for inst, _ in new_cells:
@@ -916,6 +939,8 @@ def apply_patch(db, block, old, new, library, changed, report, arguments, no_reu
             for iterm in inst.getITerms():
                 net = iterm.getNet()
                 if net is None or net.getSigType() in ("POWER", "GROUND") or iterm.getMTerm().getName() == "CLK":
+                    continue
+                if any(is_tap(other) and other.isOutputSignal() for other in net.getITerms()):
                     continue
                 others = [other for other in net.getITerms() if other.getInst().getName() != inst.getName()]
                 if len(others) > 12:

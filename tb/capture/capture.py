@@ -13,6 +13,8 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
+# the RTL that the netlist is compared with; --rtl names another folder, such as a patched copy
+RTL = ROOT / "rtl"
 sys.path.insert(0, str(HERE.parent / "scan"))
 from scan_chains import Design, Parser, ScanError, bits_of, kit_cells, trace  # noqa: E402
 from scan_shift import kit_files, simulation_netlists  # noqa: E402
@@ -42,7 +44,7 @@ NOTE_LINE = re.compile(r"capture: (clk and hclk rise in the same test cycle \d+|
 # The RTL reads instr_words[pc] out of range for pc of INSTR_DEPTH and above and gives X, where the
 # netlist's multiplexer gives some word, so the random state keeps every pc below INSTR_DEPTH.
 def state_limits():
-    depth = re.search(r"INSTR_DEPTH\s*=\s*(\d+);", (ROOT / "rtl" / "tcpa_pkg.sv").read_text())
+    depth = re.search(r"INSTR_DEPTH\s*=\s*(\d+);", (RTL / "tcpa_pkg.sv").read_text())
     if depth is None:
         raise ScanError("no INSTR_DEPTH in rtl/tcpa_pkg.sv")
     return [(re.compile(r"(^|\.)u_control\.pc$"), int(depth.group(1)) - 1,
@@ -50,7 +52,7 @@ def state_limits():
 
 
 def package_constants():
-    text = (ROOT / "rtl" / "tcpa_pkg.sv").read_text()
+    text = (RTL / "tcpa_pkg.sv").read_text()
     found = re.findall(r"localparam\s+(?:int|logic\s*\[[^\]]*\])\s+(\w+)\s*=\s*(?:\d+'([hdb]))?([0-9a-fA-F]+);", text)
     return {name: int(value, {"h": 16, "b": 2}.get(base, 10)) for name, base, value in found}
 
@@ -117,8 +119,8 @@ def block_write(address, data, mask):
 
 
 def rtl_sources():
-    package = ROOT / "rtl" / "tcpa_pkg.sv"
-    return [package] + sorted(path for path in (ROOT / "rtl").glob("tcpa_*.sv") if path != package)
+    package = RTL / "tcpa_pkg.sv"
+    return [package] + sorted(path for path in RTL.glob("tcpa_*.sv") if path != package)
 
 
 def kit_libraries():
@@ -806,6 +808,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rtl", default=str(RTL), help="folder of the RTL to compare with")
     parser.add_argument("--patterns", type=int, default=100)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--directed", type=int, default=0,
@@ -818,6 +821,11 @@ def main():
     parser.add_argument("--expect-failure", metavar="PATTERN",
                         help="bad input: pass only if the check fails with a message matching PATTERN")
     args = parser.parse_args()
+    global RTL
+    RTL = Path(args.rtl).resolve()
+    if not (RTL / "tcpa_pkg.sv").is_file():
+        print(f"capture: no tcpa_pkg.sv in {RTL}")
+        return 1
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
