@@ -804,6 +804,7 @@ def check(args, out):
 
 
 def main():
+    global RTL
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True)
@@ -821,7 +822,6 @@ def main():
     parser.add_argument("--expect-failure", metavar="PATTERN",
                         help="bad input: pass only if the check fails with a message matching PATTERN")
     args = parser.parse_args()
-    global RTL
     RTL = Path(args.rtl).resolve()
     if not (RTL / "tcpa_pkg.sv").is_file():
         print(f"capture: no tcpa_pkg.sv in {RTL}")
