@@ -90,7 +90,9 @@ $(eval $(call content_stamp,$(ECO_TOP)/stamps/patched,$(addprefix $(ECO_PATCH)/,
 $(ECO_TOP)/stamps/patched: | $(ECO_PATCH)/done
 $(eval $(call content_stamp,$(ECO_TOP)/stamps/route,$(addprefix $(FLOW_ROOT)/flow/,eco/eco_route.tcl \
   eco/place_new.tcl lib/global_route_layers.tcl) $(TOP_SDC)))
-$(eval $(call content_stamp,$(ECO_TOP)/stamps/finish,$(FLOW_ROOT)/flow/eco/eco_finish.tcl $(FLOW_ROOT)/flow/eco.mk))
+# The finish stage is stamped on its scripts; the settings in its recipe below are the flow's constants.
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/finish,$(addprefix $(FLOW_ROOT)/flow/,eco/eco_finish.tcl eco/place_new.tcl \
+  lib/global_route_layers.tcl)))
 
 $(ECO_TOP)/route.done: $(ECO_TOP)/stamps/patched $(ECO_TOP)/stamps/route
 	mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs $(ECO_RESULTS)
@@ -116,33 +118,43 @@ $(ECO_TOP)/finish.done: $(ECO_TOP)/route.done $(ECO_TOP)/stamps/finish
 	grep 'eco_route:' $(ECO_TOP)/logs/5_3_eco_finish.log | tail -n 5
 	touch $@
 
-# setup repair of the patch on its extracted routes, the last violations, then fill again (open)
+# setup repair of the patch on its extracted routes
 # The routes are extracted with the kit's OpenRCX rules and cut resistances in a session of their own,
-# and read back as SPEF, since timing reads no parasitics straight from the extractor.
+# and read back as SPEF, since timing reads no parasitics straight from the extractor. eco_fix.tcl
+# sizes and buffers the patch alone and routes what it changed; eco_finish.tcl then gives the changed
+# nets their diodes and fills the rows again, with its reports under reports/fix.
 ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 ECO_CUT_OHMS := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-$(eval $(call content_stamp,$(ECO_TOP)/stamps/fix,$(addprefix $(FLOW_ROOT)/flow/eco/,eco_fix.tcl extract.tcl)))
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/fix,$(addprefix $(FLOW_ROOT)/flow/eco/,eco_fix.tcl extract.tcl \
+  reach.tcl place_new.tcl eco_finish.tcl) $(FLOW_ROOT)/flow/lib/global_route_layers.tcl $(TOP_SDC)))
 
 $(ECO_TOP)/fix.done: $(ECO_TOP)/finish.done $(ECO_TOP)/stamps/fix
+	mkdir -p $(ECO_TOP)/reports/fix
 	TCPA_ECO_FINISHED=$(ECO_RESULTS)/5_3_eco_finish.odb TCPA_ECO_SPEF=$(ECO_RESULTS)/5_3_eco_finish.spef \
 	RCX_RULES=$(ECO_RCX_RULES) TCPA_CUT_OHMS="$(ECO_CUT_OHMS)" \
 	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/extract.tcl > $(ECO_TOP)/logs/5_4_eco_extract.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP)/logs/5_4_eco_extract.log; exit 1; }
-	$(eco_env) TCPA_ECO_SPEF=$(ECO_RESULTS)/5_3_eco_finish.spef TCPA_ECO_START=$(TOP_RESULTS)/6_final.odb TCPA_ECO_FINISHED=$(ECO_RESULTS)/5_3_eco_finish.odb \
-	TCPA_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb TCPA_ECO_LIBS="$(ECO_LIBERTY) $(TILE_TREE_VIEWS)/tcpa_tile_slow.lib $(SRAM_SLOW_LIB)" \
+	$(eco_env) TCPA_ECO_SPEF=$(ECO_RESULTS)/5_3_eco_finish.spef TCPA_ECO_START=$(TOP_RESULTS)/6_final.odb \
+	TCPA_ECO_FINISHED=$(ECO_RESULTS)/5_3_eco_finish.odb TCPA_ECO_OUT=$(ECO_RESULTS)/5_4_eco_fix.odb \
+	TCPA_ECO_TOUCHED=$(ECO_RESULTS)/5_4_eco_fix.nets TCPA_ECO_REACH_IN=$(ECO_RESULTS)/5_3_eco_finish.reach \
+	TCPA_ECO_REACH=$(ECO_RESULTS)/5_4_eco_fix.reach \
+	TCPA_ECO_LIBS="$(ECO_LIBERTY) $(TILE_TREE_VIEWS)/tcpa_tile_slow.lib $(SRAM_SLOW_LIB)" \
 	TCPA_FLOW_SDC=$(TOP_SDC_FLOW) TCPA_CONSTRAINTS=$(FLOW_ROOT)/constraints PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	SETUP_SLACK_MARGIN=0.15 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_fix.tcl > $(ECO_TOP)/logs/5_4_eco_fix.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP)/logs/5_4_eco_fix.log; exit 1; }
-	grep 'eco_fix:\|worst slack\|^tns' $(ECO_TOP)/logs/5_4_eco_fix.log
+	grep 'eco_fix:\|worst slack\|^tns\|within reach' $(ECO_TOP)/logs/5_4_eco_fix.log
+	$(eco_env) TCPA_ECO_REPORTS=$(ECO_TOP)/reports/fix TCPA_ECO_ROUTED=$(ECO_RESULTS)/5_4_eco_fix.odb \
+	TCPA_ECO_OUT=$(ECO_RESULTS)/5_5_eco_fix_finish.odb TCPA_ECO_NETS=$(ECO_RESULTS)/5_4_eco_fix.nets \
+	TCPA_ECO_REACH_IN=$(ECO_RESULTS)/5_4_eco_fix.reach TCPA_ECO_REACH_OUT=$(ECO_RESULTS)/5_5_eco_fix_finish.reach \
+	TCPA_ANTENNA_MARGIN=$(ANTENNA_MARGIN) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	$(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/eco/eco_finish.tcl > $(ECO_TOP)/logs/5_5_eco_fix_finish.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP)/logs/5_5_eco_fix_finish.log; exit 1; }
+	grep 'eco_route:' $(ECO_TOP)/logs/5_5_eco_fix_finish.log | tail -n 3
 	touch $@
 
 # the final report, extraction and GDS of the ECO, by the flow's own steps
-# The setup repair is not part of the chain yet: the resizer stops on the routed database (RSZ-0074,
-# no tree from global routes for a released net that keeps its wires), so release 1.2 is built from
-# the finished database.
-$(ECO_TOP)/final.done: $(ECO_TOP)/finish.done $(TILE)/final.done
-	cp $(ECO_RESULTS)/5_3_eco_finish.odb $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_TOP)/final.done: $(ECO_TOP)/fix.done $(TILE)/final.done
+	cp $(ECO_RESULTS)/5_5_eco_fix_finish.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(call orfs,tcpa_top_eco,do-6_final.sdc do-6_report,tcpa_top_eco)
 	$(call orfs,tcpa_top_eco,do-gds,tcpa_top_eco)
@@ -158,13 +170,13 @@ eco-final: $(ECO_TOP)/final.done
 ECO_SIGNOFF_FLAGS ?=
 
 .PHONY: eco-except eco-except-check eco-signoff eco
-eco-except: $(ECO_TOP)/finish.done
+eco-except: $(ECO_TOP)/fix.done
 	$(PYTHON) $(FLOW_ROOT)/flow/eco/frozen_except.py $(ECO_PATCH)/report.json signoff/tcpa_top_eco.toml \
-	  --reach $(ECO_RESULTS)/5_3_eco_finish.reach
+	  --reach $(ECO_RESULTS)/5_5_eco_fix_finish.reach
 
-eco-except-check: $(ECO_TOP)/finish.done
+eco-except-check: $(ECO_TOP)/fix.done
 	$(PYTHON) $(FLOW_ROOT)/flow/eco/frozen_except.py $(ECO_PATCH)/report.json signoff/tcpa_top_eco.toml \
-	  --reach $(ECO_RESULTS)/5_3_eco_finish.reach --check
+	  --reach $(ECO_RESULTS)/5_5_eco_fix_finish.reach --check
 
 eco-signoff: $(ECO_TOP)/final.done eco-except-check
 	$(SIGNOFF) run signoff/tcpa_top_eco.toml -j $(SIGNOFF_TOP_CORES) -v $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tcpa_top_eco

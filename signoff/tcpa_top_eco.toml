@@ -343,9 +343,9 @@ max = 2072
 figure = "cells_moved"
 max = 0
 
-# nets rerouted, written by flow/eco/frozen_except.py from build/flow/tcpa_top_eco/results/5_3_eco_finish.reach:
-# the nets whose wires the ECO removes (those whose pins the patch, the resizer or a diode changes) and
-# the released nets whose global-route guides share a routing cell and layer with theirs, where the
+# nets rerouted, written by flow/eco/frozen_except.py from build/flow/tcpa_top_eco/results/5_5_eco_fix_finish.reach:
+# the nets whose wires the ECO removes (those whose pins the patch, the resizers or a diode change) and
+# the other nets whose global-route guides share a routing cell and layer with theirs, where the
 # detailed router can meet a new wire and reroute a neighbour
 [[goal]]
 figure = "nets_rerouted"

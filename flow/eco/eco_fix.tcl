@@ -1,8 +1,18 @@
+# setup repair of the routed patch on its extracted wires
+# Placement estimates read the patch's paths up to 1.45 ns better than sign-off, where a weak gate
+# drove a long wire. This stage times the finished database on its extracted wires and lets the
+# resizer size and buffer the patch alone: every released cell is held, and so is every net that a
+# released cell drives. Global routes are rebuilt from the wires first (global_route
+# -start_incremental), since the resizer's buffering plans from them; a plain global_route left
+# released nets whose routes missed pins (RSZ-0074). Only the nets whose pins change, and those of a
+# resized cell, lose their wires. Antenna diodes and fill follow in eco_finish.tcl.
 read_db $::env(TCPA_ECO_FINISHED)
 set block [ord::get_db_block]
 set reports $::env(TCPA_ECO_REPORTS)
 set_thread_count $::env(TCPA_ECO_THREADS)
 source $::env(TCPA_FLOW)/eco/place_new.tcl
+source $::env(TCPA_FLOW)/eco/reach.tcl
+source $::env(TCPA_FLOW)/lib/global_route_layers.tcl
 
 # released cells, from the start database
 set released [dict create]
@@ -13,22 +23,22 @@ foreach inst [[[$start getChip] getBlock] getInsts] {
 }
 odb::dbDatabase_destroy $start
 
-# timing on the routed patch
-# The routed wires are read extracted, so the resizer sees the detours that placement estimates miss.
 foreach library $::env(TCPA_ECO_LIBS) {
   read_liberty $library
 }
 set ::clock_tree_built 1
 source $::env(TCPA_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+remove_fillers
+global_route -start_incremental
 # the resizer estimates the nets it changes from placement, and the extraction annotates the rest
 estimate_parasitics -placement
 read_spef $::env(TCPA_ECO_SPEF)
 report_worst_slack -max
 report_tns
 
-# the patch's cells and nets are free, everything released is held
-remove_fillers
+# the nets that a patch cell drives are free, and every released cell and every other net is held
 set free_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -38,7 +48,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "SIGNAL"} {
       dict set free_nets [$net getName] 1
     }
   }
@@ -56,8 +66,10 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set before [dict create]
-foreach name [dict keys $free_nets] {
-  dict set before $name [net_pins [$block findNet $name]]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set before [$net getName] [net_pins $net]
+  }
 }
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -66,9 +78,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the resizer's buffering moves plan from global routes, so they are made first
-global_route
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+# This extraction, with the flow's constraints, reads sign-off's paths optimistic: release 1.1's
+# worst crossing path (to u_regs.ack_rdata[2]) +1.28 ns here and +0.92 ns at sign-off, the second
+# ECO layout's -0.76 ns here and -1.33 ns there. The flow's input budgets on s_axis are 0.3 ns
+# tighter than sign-off's. The patch is therefore repaired to a margin of its own.
+set patch_margin 0.7
+repair_timing -setup -setup_margin $patch_margin -skip_pin_swap -skip_buffer_removal
 report_worst_slack -max
 report_tns
 foreach inst [$block getInsts] {
@@ -78,50 +93,51 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-# placement and routes of what changed
+# placement of what the resizer added or sized, with every other cell held
 set changed [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    dict set changed [$inst getName] 1
-  }
-}
-# The routes are planned again once the resizer is done. Released nets keep their wires and only the
-# touched ones are routed.
-place_new $block $changed
-global_connect
-global_route
-# nets whose pins changed, and every net of a new or resized cell, lose their wires
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $released $name]} {
     continue
   }
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] 1
-      }
+    dict set changed $name 1
+  }
+}
+utl::info FLW 996 "eco_fix: [dict size $changed] cells added or sized"
+place_new $block $changed
+global_connect
+
+# nets whose pins changed, and every net of an added or sized cell, lose their wires
+set touched [dict create]
+foreach name [dict keys $changed] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] 1
     }
   }
 }
-dict for {name pins} $before {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [net_pins $net] ne $pins} {
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] eq "SIGNAL" && (![dict exists $before $name] || [dict get $before $name] ne [net_pins $net])} {
     dict set touched $name 1
   }
 }
-foreach name [dict keys $touched] {
+global_route -end_incremental
+write_reach $block [dict keys $touched] $::env(TCPA_ECO_REACH_IN) $::env(TCPA_ECO_REACH)
+set listing [open $::env(TCPA_ECO_TOUCHED) w]
+foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  puts $listing $name
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+close $listing
 utl::info FLW 995 "eco_fix: [dict size $touched] nets routed again"
 detailed_route -output_drc $reports/eco_fix_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_fix_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-check_placement
 write_db $::env(TCPA_ECO_OUT)
