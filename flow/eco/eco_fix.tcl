@@ -78,12 +78,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# buffers beside patch gates that drive their wires too slowly
+# (an odb name escapes its brackets as a pattern of get_pins expects)
+set slew_limit 0.45
+set buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf_(4|8|16)|antennanp|fill|decap|tie)} $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins -quiet "$name/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      utl::error FLW 999 "eco_fix: no timing pin for $name/[[$iterm getMTerm] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    utl::info FLW 997 "eco_fix: buffer beside $name ($master), output slew [format %.3f $slew] ns"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location [list $x $y] \
+      -buffer_name eco_fix_buffer_$buffers -net_name eco_fix_net_$buffers
+    incr buffers
+  }
+}
+utl::info FLW 998 "eco_fix: $buffers buffers beside slow patch gates"
+report_worst_slack -max
+report_tns
+
 # This extraction, with the flow's constraints, reads sign-off's paths optimistic: release 1.1's
 # worst crossing path (to u_regs.ack_rdata[2]) +1.28 ns here and +0.92 ns at sign-off, the second
 # ECO layout's -0.76 ns here and -1.33 ns there. The flow's input budgets on s_axis are 0.3 ns
 # tighter than sign-off's. The patch is therefore repaired to a margin of its own.
 set patch_margin 0.7
-repair_timing -setup -setup_margin $patch_margin -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin $patch_margin -skip_pin_swap -skip_buffer_removal -skip_buffering
 report_worst_slack -max
 report_tns
 foreach inst [$block getInsts] {
