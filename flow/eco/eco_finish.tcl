@@ -27,6 +27,7 @@ while {[gets $channel name] >= 0} {
 close $channel
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+set serial 0
 for {set round 0} {$round < 3} {incr round} {
   set report $reports/eco_antennas_$round.log
   check_antennas -verbose -report_file $report
@@ -73,7 +74,11 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
     set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
+    # a later finish of the same database names its diodes after the earlier ones
+    while {[$block findInst eco_antenna_diode_$serial] ne "NULL"} {
+      incr serial
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$serial]
     [$diode findITerm A] connect $net
     $diode setLocation {*}[[$iterm getInst] getLocation]
     $diode setPlacementStatus PLACED
