@@ -43,7 +43,7 @@ tcpa_top_eco,bench_macs_per_cycle,12
 tcpa_top_eco,bench_out_beats_per_cycle,1
 tcpa_top_eco,bench_window_end_ns,16180.6
 tcpa_top_eco,bench_window_start_ns,8706.9
-tcpa_top_eco,cell_area_um2,414817
+tcpa_top_eco,cell_area_um2,415969
 tcpa_top_eco,core_area_um2,5.68892e+06
 tcpa_top_eco,die_area_um2,5.77334e+06
 tcpa_top_eco,excepted_endpoints,4368
@@ -52,8 +52,8 @@ tcpa_top_eco,hold_slack_ns,0.054098
 tcpa_top_eco,max_delays_ns,7
 tcpa_top_eco,multicycles,3
 tcpa_top_eco,period_ns,7.407
-tcpa_top_eco,power_mw,103.943
-tcpa_top_eco,setup_slack_ns,-1.33018
+tcpa_top_eco,power_mw,103.956
+tcpa_top_eco,setup_slack_ns,0.395163
 tcpa_top_eco,synth_cells,18323
 tcpa_top_eco,timed_endpoints,22972
-tcpa_top_eco,wire_length_um,2.05033e+06
+tcpa_top_eco,wire_length_um,2.13529e+06

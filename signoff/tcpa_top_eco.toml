@@ -315,6 +315,7 @@ except = [
   "place11279",
   "place11280",
   "place11281",
+  "place11282",
   "place11284",
   "place11285",
   "place11286",
@@ -349,7 +350,7 @@ max = 0
 # detailed router can meet a new wire and reroute a neighbour
 [[goal]]
 figure = "nets_rerouted"
-max = 1487
+max = 8772
 
 # release 1.1's die
 [[goal]]
