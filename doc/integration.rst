@@ -39,9 +39,59 @@ check that reads the LEF passes at that pin (section "Antenna data"). Software
 that never accesses 0x01C sees no difference, except that an access to 0x01C
 now ends with OKAY instead of ERROR.
 
-Release 1.2 is not signed off (run record "Release 1.2"), and no hand-off
-folder has been written for it. Every figure in this document is release
-1.1's.
+Release 1.2 is signed off (run record "Release 1.2"). Every figure in the
+rest of this document is release 1.1's. Those that release 1.2 changes are
+below, from its sign-off at 322691e and its own checks (``make eco-checks``
+groups, run on the ECO layout); the rest hold for both releases. The ECO
+macro's hand-off folder (GDS, LEF with antenna figures, Liberty at slow,
+typical and fast and the shift views, netlist, SPEF, SDCs by mode and corner,
+pin order, manifest) is written by ``make eco-handoff`` into
+``build/eco_checks/handoff``, with the tile's beside it.
+
+.. list-table:: What release 1.2 changes for the chip
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+     - Source
+   * - ports, pins, pin order, outline, supply pins
+     - as below
+     - unchanged
+     - sign-off ``frozen`` (ports, pins, pin_order, outline kept)
+   * - register map
+     - 0x01C reserved, ERROR response
+     - ``STREAM_STALLS``, read-only, OKAY
+     - Aedicule-TCPA interface, "Stream stall counters"
+   * - mean ``hclk`` arrival from the pin, slow / fast
+     - 1.165 / 0.473 ns
+     - 1.234 / 0.500 ns
+     - sign-off clock figures
+   * - mean ``clk`` arrival from the pin, slow / fast
+     - 3.211 / 1.324 ns
+     - 3.225 / 1.329 ns
+     - sign-off clock figures
+   * - workload power at typical
+     - 103.54 mW
+     - 103.96 mW
+     - sign-off power
+   * - static IR drop at the top
+     - 0.160%
+     - 0.161%
+     - sign-off drop
+   * - scan chain 6 (``scan_in[6]`` to ``scan_out[6]``)
+     - 2,940 flops
+     - 2,972 flops
+     - ``make eco-scan-shift``
+   * - antenna diode on ``hclk`` inside the macro
+     - none
+     - one ``sg13g2_antennanp``
+     - ECO patch
+   * - ``hclk`` antenna headroom from the LEF figures (Metal4)
+     - -69.5 against 200
+     - 40,035 against 40,308 (29,041 um2 of chip metal)
+     - ``make eco-handoff`` (run record "Antenna data in both LEFs")
 
 Outline and placement
 =====================

@@ -175,6 +175,15 @@ slow Liberty.
      - 0
      - 0 markers (main decks)
      - 414,820, 77.2%
+   * - :doc:`release_1.2` third ECO layout (release 1.2)
+     - 322691e
+     - top
+     - ECO to GDS, setup repair on extracted wires, signoff
+     - +0.395 / 0
+     - +0.054
+     - 0
+     - 0 markers (main decks)
+     - 415,969, 77.2%
 
 Release 1 was built from a clean clone of 3ddc32c with
 ``make tile-place-repair top-place-route pictures`` on 4 cores in 22 minutes of
@@ -206,7 +215,7 @@ The records:
 - :doc:`scan_capture`: the capture mode, its protocol and the capture simulation of both netlists
 - :doc:`timing_views`: views with sign-off's derates, against sign-off and flat timing
 - :doc:`release_1.1`: release 1.1, its run and the comparison with release 1.0
-- :doc:`release_1.2`: the stream stall counters and the ``hclk`` diode as an ECO, not signed off
+- :doc:`release_1.2`: the stream stall counters and the ``hclk`` diode as an ECO on release 1.1's top, its three layouts and its sign-off
 - ``signoff.csv``: the main figures of the recorded sign-off runs, written by ``signoff run --record``
 
 

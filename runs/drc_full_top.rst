@@ -30,3 +30,22 @@ Not checked
 The run's log was kept in the build folder of a machine that has since been
 replaced, so only the verdict line and the run time above were kept. The run
 was not repeated on the layout of the release 1.1 run, which is the same.
+
+Release 1.2
+-----------
+
+``make eco-drc-full-top DRC_FULL_CORES=6`` ran on the release 1.2 layout
+(322691e) in the main build, from 05:54 to 07:21 on 23 December, beside the
+capture simulation and the ECO's clean-clone run:
+
+.. code-block:: none
+
+   signoff run build/eco_checks/drc_full/tcpa_top_eco.toml --only drc -j 6 -v --out build/eco_checks/drc_full/signoff
+   PASS  drc          3 of 3 items passed, 5217 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules
+   figures: drc_violations=0
+
+The tiles and the SRAMs are black boxes in this run, as in release 1.1's; the
+tile is unchanged and keeps its own verdict, and density was not checked.

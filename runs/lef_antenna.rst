@@ -97,3 +97,38 @@ database orders the metal by layer and leaves 67.3. A chip checker that sums
 the LEF figures will therefore flag ``hclk`` whatever wire the chip adds.
 The fix is a diode at ``hclk``'s first gate. It changes the layout, so this
 release leaves it out. ``clk`` keeps a headroom of 50.8 by the same reading.
+
+Release 1.2
+-----------
+
+Release 1.2 gives ``hclk`` its diode (``eco_hclk_diode``, an
+``sg13g2_antennanp`` beside the pin's root buffer). ``make eco-handoff``
+wrote the ECO top's LEF with its antenna figures and read them back (0 macro
+pins without figures, the bad inputs caught), from the release 1.2 layout at
+322691e:
+
+.. list-table:: ``hclk`` in the top's LEF
+   :header-rows: 1
+
+   * - release
+     - gate / diffusion (um2)
+     - limit
+     - from the LEF figures
+     - from the checker
+   * - 1.1
+     - 0.725 / none
+     - 200
+     - -69.5 (over by 50.4 um2 of metal)
+     - 67.3
+   * - 1.2
+     - 0.725 / 2.015
+     - 40,308
+     - 40,035.0 (29,041 um2 of metal)
+     - 40,224.8 (29,179 um2)
+
+A chip wire of up to 29,041 um2 of metal on ``hclk`` therefore passes a chip
+antenna check that sums the LEF figures; its ratio headroom is that of the
+other inputs with a diode (40,141.9 at least). ``clk``
+keeps the smallest headroom of the top, 50.78 by the LEF figures (73.68 um2
+of metal), as in release 1.1; the smallest cut headroom is ``clk``'s 19.93
+on Via3.

@@ -24,13 +24,19 @@ lock check has nothing to compare in that clone and passes in CI. The release
 record, with the comparison against release 1.0, is
 [runs/release_1.1.rst](runs/release_1.1.rst).
 
-**Release 1.2** (the stream stall counters and an antenna diode on `hclk`, as
-an ECO on release 1.1's routed top) is built but **not signed off**. Its
-sign-off (`make eco-signoff`) passes every check but setup: 13 endpoints of the
-7 ns `hclk`-to-`clk` bound miss by 1.33 ns at the slow corner, and the
-rerouted nets exceed their goal. Both stand in `signoff/pending`, and the
-record is [runs/release_1.2.rst](runs/release_1.2.rst). Release 1.1 stays the
-signed-off release.
+**Release 1.2** adds the stream stall counters (`STREAM_STALLS` at 0x01C) and
+an antenna diode on `hclk`, as an ECO on release 1.1's routed top: 1,042 cells
+added, 282 removed, none moved, the tiles, SRAMs, pins and outline unchanged.
+`make eco-signoff ECO_SIGNOFF_FLAGS=--record` at 322691e gave SIGNOFF PASS
+(31 checks) with setup +0.395 ns at slow and hold +0.054 ns at fast, and its
+own checks ran on the ECO layout. The record, with the comparison against
+release 1.1, is [runs/release_1.2.rst](runs/release_1.2.rst). On the clean clone
+(base build of release 1.1, then the ECO stages) `make eco-signoff
+ECO_SIGNOFF_FLAGS=--release` at afd0611 gave SIGNOFF PASS with the release bars
+and its record compared (31 checks), every ECO stage database equal to the main
+build's. The targets of release 1.2 (top setup, hold, power, IR drop, DRC,
+cells and nets) come from that run; the rest of the table is release 1.1's, as
+the tiles did not change.
 
 The figures below come from the release 1.1 run unless the row names another.
 
@@ -42,7 +48,7 @@ repository.
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | d93bfbe | both levels signed off on the layouts with the antenna stage before fill (runs/release_1.0.rst) |
-| 1.2, not signed off | the commit that adds runs/release_1.2.rst | `STREAM_STALLS` at 0x01C and a diode on `hclk`, an ECO on release 1.1's routed top: 995 cells added, 281 removed, none moved; setup at the crossing bound -1.33 ns (runs/release_1.2.rst) |
+| 1.2 | the commit that adds this row (built from afd0611) | `STREAM_STALLS` at 0x01C and a diode on `hclk`, an ECO on release 1.1's routed top: 1,042 cells added, 282 removed, none moved; setup +0.395 ns, hold +0.054 ns (runs/release_1.2.rst) |
 | 1.1 | 276dda0 (built from fe19ac9) | layouts unchanged. Timing views that carry sign-off's derates, clock slew and measured clock tree paths, checked against sign-off and flat timing. A shift view of the top's own. Antenna figures in both LEFs. A capture mode timed at both levels and a capture simulation of both netlists. A hand-off folder written afresh with a manifest. The tile's Metal4 straps covered by the EM check. The buffer path judged on every lane word. The top's DRC with the extra decks run to a verdict (runs/release_1.1.rst) |
 
 **RTL freeze** is declared at 76c5e75. The RTL is that of 9f019ab, unchanged
@@ -70,7 +76,7 @@ part of CI.
 | scan capture | simulated on the final netlists, at least 100 patterns per level | tile 2,551 flops and top 18,347 flops, 100 random patterns each, 0 mismatches in 255,100 and 1,834,700 bits; no fault coverage (no ATPG tool) | 55d3294 on the release 1.1 layouts, `make capture-sim` (runs/scan_capture.rst) |
 | timing views | at most sign-off's slack (10 ps) and at most 0.1 ns below, every port group, func and shift, slow and fast | every group within 0.1 ps of sign-off (66 rows), every port within 0.1 ps | release 1.1 run, `make handoff-check` (runs/timing_views.rst) |
 | tile boundary in the top's sign-off | at most 20 ps above flat timing and 0.1 ns below, every tile pin | every tile pin -67.9 to +17.4 ps, func, shift and capture at slow and fast | release 1.1 run, `make boundary-check` (runs/timing_views.rst) |
-| DRC, LVS | no violation | tile 0 markers (main and extra decks) and clean; top 0 markers in the main rule decks (590 rules) and clean; top with the kit's extra decks 0 violations in 862 rules | release 1.1 run, sign-off; `make drc-full-top` on 8 cores at 1cd0edd, 6,584 s (runs/drc_full_top.rst) |
+| DRC, LVS | no violation | tile 0 markers (main and extra decks) and clean; top 0 markers in the main rule decks (590 rules) and clean; top with the kit's extra decks 0 violations in 862 rules | release 1.1 run, sign-off; `make drc-full-top` on 8 cores at 1cd0edd, 6,584 s; release 1.2 0 violations in 862 rules, `make eco-drc-full-top` on 6 cores, 5,217 s (runs/drc_full_top.rst) |
 | antenna | the kit's rules | sign-off's check 0 nets at both levels; the stricter deck 0 markers on both GDS; both LEFs carry the antenna figures of every signal pin | release 1.1 run, sign-off, `make antenna-strict` and `make handoff-lef-antenna` (runs/lef_antenna.rst) |
 | static IR drop | 1.0% tile plus 2.0% top, 3% per rail | VDD 0.028% + 0.160% = 0.188%, VSS 0.038% + 0.152% = 0.190% | release 1.1 run, `ir-split` |
 | power | measured on the workload | 103.54 mW at typical, tiles 9.887 mW each; in the idle kernel a tile with both PEs inactive 1.37 mW | release 1.1 run, both sign-off runs and `make power-idle` |
@@ -99,16 +105,22 @@ boundary within 20 ps above and 0.1 ns below flat timing.
 
 Open and weak points:
 
-- Release 1.2 is not signed off. Its patch strings tap buffers onto the read
-  path of `u_regs.ack_rdata`, which misses the 7 ns crossing bound by 1.33 ns,
-  and the setup repair on the routed database (`make eco-fix`) stops in the
-  resizer (RSZ-0074). Its capture simulation did not compare the 32 new flops,
-  its extra-deck DRC, flat timing, EM, IR split and hand-off were not run, and
-  its clean-clone run stopped before sign-off (runs/release_1.2.rst).
+- Release 1.2's ECO pushed 2,464 nets' routes against a bound of 8,772 that
+  counts every neighbour sharing a routing cell and layer with a new route;
+  the bound is loose, and the route stage's own count of touched nets
+  (1,460) was exceeded by the router's neighbours. Its patch moved 12
+  released loads behind tap buffers, which adds a buffer to released paths;
+  sign-off times them. The finish stage gives a pin within 10% of the limit
+  a further diode in each of its three rounds even once it has one: two pins
+  (`eco_cell_298/A`, `_27684_/A`) got three, and each round costs a detailed
+  route.
+- Release 1.2's capture simulation (100 random and 29 directed patterns
+  against the patched RTL) had not finished when this record was written.
 - In release 1.1 `hclk` has no antenna diode at the top. Summed from the
   LEF's partial areas, its net inside the macro reads a cumulative ratio of
-  269.5 against the Metal4 limit of 200 before any chip wire. The release 1.2
-  layout has the diode, which gives a headroom of 40,037.
+  269.5 against the Metal4 limit of 200 before any chip wire. Release 1.2
+  has the diode, which gives a headroom of 40,035 by the LEF figures
+  (runs/lef_antenna.rst).
 - The top's views are exact behind `sg13g2_buf_4` and into 20 fF, the
   specification's port driver and load. Other drivers and loads read the
   tables' slopes, timed from ideal ramps (runs/timing_views.rst).
@@ -198,11 +210,13 @@ Release 1.1 is built by `make signoff`. Release 1.2 is built on that build by
 `make eco-signoff`: `eco-source` applies the patches in `eco/` to a copy of the
 sources under `build/eco`, `eco-synth` resynthesises it, `eco-patch` proves
 and copies the changed cones into release 1.1's final database
-(`flow/eco/patch.py`), `eco-route`, `eco-finish` and `eco-final` place, route,
-add diodes and fill, and write the GDS, and `eco-signoff` runs
-`signoff/tcpa_top_eco.toml`. `make eco-checks` runs the own checks on the ECO
-layout, and `make eco-drc-full-top` its extra-deck DRC. CI runs the patched
-RTL's function checks (`make eco-function`). Two checks run outside it,
+(`flow/eco/patch.py`), `eco-route` and `eco-finish` place and route the patch
+and add diodes and fill, `eco-fix` repairs its setup on extracted wires and
+routes what it changed, `eco-final` writes the final report and GDS, and
+`eco-signoff` runs `signoff/tcpa_top_eco.toml`. `make eco-checks` runs the own
+checks on the ECO layout, `make eco-drc-full-top` its extra-deck DRC and `make
+eco-capture` its capture simulation against the patched RTL. CI runs the
+patched RTL's function checks (`make eco-function`). Two checks run outside it,
 on the same build, because of their length: `make drc-full-top` runs the
 top's DRC with the kit's extra rule decks (1 hour 50 minutes on 8 cores), and
 `make capture-sim` simulates scan capture on both final netlists. `make
