@@ -361,7 +361,7 @@ Each was run on the release 1.2 layout (322691e) in the main build, by the
      - worst 0.8495 (the same shape); the tile's Metal4 straps 0.126 (tile feed) and 0.025 (top feed), as the tile is unchanged; PASS, every bad input caught
    * - capture simulation of the ECO netlist (``make eco-capture``: ``tb/capture/capture.py --rtl build/eco/source/rtl``, 100 random and 29 directed patterns, 6 jobs)
      - tile 2,551 and top 18,347 flops, 100 random patterns each, 0 mismatches (release 1.1 record)
-     - not finished at this commit: started at 05:42 on 6 jobs, 13 of about 21 patterns done in each job at 08:10
+     - PASS on the release 1.2 netlist against the patched RTL: 18,379 scan flops on 8 chains, 100 random and 29 directed patterns, 2,370,891 bits compared, 0 mismatches, 0 unknown, 0 unmapped flops (the 32 new flops compared); 10,299 of 18,377 register bits took a new value in the random patterns and 17,839 with the directed ones; 13,489 s (05:42 to 09:23 on 23 December, at 389508a's scripts); no fault coverage (no ATPG tool)
    * - ``make eco-drc-full-top`` (the kit's extra decks, 6 cores)
      - 0 violations in 862 rules, 6,584 s on 8 cores
      - PASS, 0 violations in 862 rules (main and extra decks), 5,217 s on 6 cores; the tile and SRAMs black boxes, density not checked (run record "The top's DRC with the kit's extra rule decks")
@@ -432,8 +432,6 @@ which is the clone's byte for byte (``6_final.odb``).
 Not done and weak points
 ------------------------
 
-- The capture simulation of the ECO netlist had not finished at this commit;
-  it runs on in the build folder, and its verdict is not part of this record.
 - The ``nets_rerouted`` bound (8,772) is derived from the routes' reach and
   is loose; the router pushed 2,464 nets. The second layout showed that the
   touched nets alone (1,487) are not a bound for this router.

@@ -109,3 +109,18 @@ Not covered
   unknown bit could in principle steer the reference unseen.
 - The simulation has zero delay. Capture timing is the sign-off mode above,
   and the primary outputs are not strobed.
+
+Release 1.2
+-----------
+
+``make eco-capture`` ran ``capture.py --rtl build/eco/source/rtl`` on the
+release 1.2 top netlist (the ECO layout of 322691e, with the released tile
+netlist in each tile), 6 jobs, 05:42 to 09:23 on 23 December:
+
+.. code-block:: none
+
+   capture: tcpa_top: 18379 scan flops, 8 chains, 100 random and 29 directed patterns, 2370891 bits compared, 0 mismatches, 0 unknown, 0 unmapped flops, 401478 netlist test cycles in 13489 s, pass
+   capture: tcpa_top: 10299 of 18377 register bits took a new value in the 100 random patterns, 17839 with the 29 directed ones
+
+The 32 new flops of the stall counters are mapped to the patched RTL's
+registers and compared.

@@ -73,7 +73,7 @@ part of CI.
 | flat timing, both levels | WNS >= 0 | setup +0.318 ns overall: +0.419 ns inside tiles, +1.195 ns tile to tile, +0.910 ns tile and spine, +0.318 ns inside the top; hold +0.054 ns at fast (+0.060 ns inside tiles) | release 1.1 run, `make flat-timing` |
 | clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.160 ns (ports 0.164 ns), spine 0.193 ns early, SRAMs 0.601 to 0.727 ns ahead; fast: SRAMs 0.271 to 0.321 ns ahead (not judged) | release 1.1 run, `make clock-skew` |
 | scan shift | every chain shifts | 10 chains (tile 1,276 and 1,275; top 6 x 2,553, 2,940, 89), 0 mismatches | release 1.1 run, `scan-shift` |
-| scan capture | simulated on the final netlists, at least 100 patterns per level | tile 2,551 flops and top 18,347 flops, 100 random patterns each, 0 mismatches in 255,100 and 1,834,700 bits; no fault coverage (no ATPG tool) | 55d3294 on the release 1.1 layouts, `make capture-sim` (runs/scan_capture.rst) |
+| scan capture | simulated on the final netlists, at least 100 patterns per level | tile 2,551 flops and top 18,347 flops, 100 random patterns each, 0 mismatches in 255,100 and 1,834,700 bits; release 1.2 top 18,379 flops, 100 random and 29 directed patterns against the patched RTL, 0 mismatches in 2,370,891 bits; no fault coverage (no ATPG tool) | 55d3294 on the release 1.1 layouts, `make capture-sim`; release 1.2 layout, `make eco-capture` (runs/scan_capture.rst, runs/release_1.2.rst) |
 | timing views | at most sign-off's slack (10 ps) and at most 0.1 ns below, every port group, func and shift, slow and fast | every group within 0.1 ps of sign-off (66 rows), every port within 0.1 ps | release 1.1 run, `make handoff-check` (runs/timing_views.rst) |
 | tile boundary in the top's sign-off | at most 20 ps above flat timing and 0.1 ns below, every tile pin | every tile pin -67.9 to +17.4 ps, func, shift and capture at slow and fast | release 1.1 run, `make boundary-check` (runs/timing_views.rst) |
 | DRC, LVS | no violation | tile 0 markers (main and extra decks) and clean; top 0 markers in the main rule decks (590 rules) and clean; top with the kit's extra decks 0 violations in 862 rules | release 1.1 run, sign-off; `make drc-full-top` on 8 cores at 1cd0edd, 6,584 s; release 1.2 0 violations in 862 rules, `make eco-drc-full-top` on 6 cores, 5,217 s (runs/drc_full_top.rst) |
@@ -114,8 +114,6 @@ Open and weak points:
   a further diode in each of its three rounds even once it has one: two pins
   (`eco_cell_298/A`, `_27684_/A`) got three, and each round costs a detailed
   route.
-- Release 1.2's capture simulation (100 random and 29 directed patterns
-  against the patched RTL) had not finished when this record was written.
 - In release 1.1 `hclk` has no antenna diode at the top. Summed from the
   LEF's partial areas, its net inside the macro reads a cumulative ratio of
   269.5 against the Metal4 limit of 200 before any chip wire. Release 1.2
