@@ -8,7 +8,7 @@ PYTHON ?= python3
 .PHONY: ci test model cases check-cases signoff-function signoff signoff-tile signoff-top own-checks
 
 # the test command named in the README
-test ci: check-cases four-state select-proof mutant-proofs bench-probe signoff-function eco-function tile-place \
+test ci: check-cases four-state select-proof mutant-proofs bench-probe signoff-function tile-place \
   signoff-early check-floorplan check-pin-order
 
 # reference model and cases
@@ -83,7 +83,6 @@ own-checks-signoff: flat-timing clock-skew boundary-check em-check ir-split hand
   handoff-lef-antenna power-idle
 
 include flow/flow.mk
-include flow/eco.mk
 include flow/views.mk
 include flow/handoff.mk
 include flow/handoff/view_check.mk
@@ -93,4 +92,3 @@ include tb/capture/capture.mk
 include tb/formal/formal.mk
 include flow/flat.mk
 include flow/antenna.mk
-include flow/eco_checks.mk

@@ -5,6 +5,8 @@ SOURCE_COUNT = 10
 HALF_WORDS = 128
 BLOCK_BEATS = 256
 SELECT_NONE = 15
+STALL_LIMIT = 0xFFFF
+RESET_SYNC_EDGES = 2
 
 EMPTY, FILLING, FULL, DRAINING = range(4)
 
@@ -13,6 +15,7 @@ HSTATUS = 0x000
 CTRL = 0x010
 STATUS = 0x014
 PE_MASK = 0x018
+STREAM_STALLS = 0x01C
 XBAR_SEL0 = 0x020
 XBAR_SEL1 = 0x024
 AG_BASE = 0x040
@@ -190,6 +193,11 @@ class Array:
         self.reader_beat = 0
         self.out_beats = []
 
+        # stream stall counters
+        self.input_stalls = 0
+        self.result_stalls = 0
+        self.reset_edges = 0
+
         self.cycle = 0
         self.in_count = 0
         self.out_count = 0
@@ -219,6 +227,8 @@ class Array:
 
     def ahb_write(self, address, data):
         """Apply a register write at this cycle; returns False for an ERROR response."""
+        if self.reset_edges:
+            return False
         protected = address in (XBAR_SEL0, XBAR_SEL1) or 0x040 <= address < 0x080 \
             or 0x800 <= address < 0x900
         if protected and self.busy_for_configuration:
@@ -235,6 +245,10 @@ class Array:
                 self.frame_error = 0
         elif address == PE_MASK:
             self.pe_mask = data & 0xFFF
+        elif address == STREAM_STALLS:
+            # cleared ahead of this cycle's step, so a refused beat at the same edge still counts
+            self.input_stalls = 0
+            self.result_stalls = 0
         elif address == XBAR_SEL0:
             for d in range(8):
                 self.select[d] = (data >> (4 * d)) & 15
@@ -258,13 +272,17 @@ class Array:
 
     def ahb_read(self, address):
         if address == HSTATUS:
-            return 1
+            return int(not self.reset_edges)
+        if self.reset_edges:
+            return None
         if address == CTRL:
             return self.run
         if address == STATUS:
             return self.status()
         if address == PE_MASK:
             return self.pe_mask
+        if address == STREAM_STALLS:
+            return self.input_stalls | self.result_stalls << 16
         if address == XBAR_SEL0:
             return sum(self.select[d] << (4 * d) for d in range(8))
         if address == XBAR_SEL1:
@@ -273,6 +291,16 @@ class Array:
             generator = (self.ibufs + self.rbufs)[(address - 0x040) // 8].generator
             return generator.read_count() if address & 4 else generator.read_base()
         return None
+
+    def core_reset(self):
+        """Return every register to its reset value, keeping the instruction memories and r0 to r7."""
+        kept = [(pe.imem, pe.regs) for pe in self.pes]
+        cycle, in_count, out_count = self.cycle, self.in_count, self.out_count
+        self.__init__()
+        for pe, (imem, regs) in zip(self.pes, kept):
+            pe.imem, pe.regs = imem, regs
+        self.cycle, self.in_count, self.out_count = cycle, in_count, out_count
+        self.reset_edges = RESET_SYNC_EDGES
 
     def _clear(self):
         for pe in self.pes:
@@ -293,6 +321,17 @@ class Array:
 
     def step(self, s_valid, s_beat, m_ready):
         """Advance one clk edge. s_beat is (tdata, tlast); returns the accepted result beat or None."""
+        # core reset synchronizer edges hold both streams and count nothing
+        if self.reset_edges:
+            self.reset_edges -= 1
+            self.cycle += 1
+            return None
+
+        if s_valid and not self.s_ready:
+            self.input_stalls = min(self.input_stalls + 1, STALL_LIMIT)
+        if self.out_beats and not m_ready:
+            self.result_stalls = min(self.result_stalls + 1, STALL_LIMIT)
+
         accepted_in = bool(s_valid and self.s_ready)
         result = None
         if self.out_beats and m_ready:

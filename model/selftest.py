@@ -2,7 +2,7 @@ import random
 import sys
 
 from . import isa
-from .array import Array
+from .array import Array, CTRL, STREAM_STALLS, XBAR_SEL0, XBAR_SEL1
 from .pe import narrow, alu, ProcessingElement, EAST, WEST
 from .script import pe
 
@@ -149,12 +149,83 @@ def interconnect(results):
     results.check(not element0.fifos[EAST].words and not element1.fifos[WEST].words, "loop drained")
 
 
+def stall_fields(array):
+    value = array.ahb_read(STREAM_STALLS)
+    return value & 0xFFFF, value >> 16
+
+
+def stream_stalls(results):
+    array = Array()
+    beat = (0x0123_4567_89AB_CDEF, 0)
+    results.check(stall_fields(array) == (0, 0), "stall counters at reset")
+
+    # a beat offered while stopped is refused at every edge
+    for _ in range(5):
+        array.step(1, beat, 1)
+    results.check(stall_fields(array) == (5, 0), f"input stalls while stopped {stall_fields(array)}")
+    array.step(0, beat, 0)
+    results.check(stall_fields(array) == (5, 0), "no stall without an offered beat")
+
+    # one block through the lanes with the result stream held for 37 edges after its first beat
+    array.ahb_write(XBAR_SEL0, 0x76FF_FFFF)
+    array.ahb_write(XBAR_SEL1, 0x98)
+    array.ahb_write(STREAM_STALLS, 0)
+    array.ahb_write(CTRL, 1)
+    sent = held = 0
+    taken = []
+    while len(taken) < 256:
+        offered = sent < 256
+        ready = not array.out_beats or held >= 37
+        if array.out_beats and not ready:
+            held += 1
+        accepted = offered and array.s_ready
+        result = array.step(offered, (sent, int(sent == 255)), ready)
+        sent += accepted
+        if result is not None:
+            taken.append(result)
+        if array.cycle > 5000:
+            break
+    results.check(len(taken) == 256 and taken[-1][1] == 1, f"pass-through block {len(taken)} beats")
+    # the first beat also meets the start edge, before s_ready rises
+    results.check(stall_fields(array) == (1, 37), f"result stalls of a held block {stall_fields(array)}")
+
+    # a write is never refused while running, and a clear meeting a refused beat leaves 1
+    array.ahb_write(CTRL, 0)
+    array.step(0, beat, 1)
+    results.check(array.ahb_write(STREAM_STALLS, 0xFFFF_FFFF), "clear accepted")
+    array.step(1, beat, 1)
+    results.check(stall_fields(array) == (1, 0), f"clear at a counted edge {stall_fields(array)}")
+
+    # a read gives the count from before its edge
+    before = stall_fields(array)
+    array.step(1, beat, 1)
+    results.check(before == (1, 0) and stall_fields(array) == (2, 0), "read before the edge")
+
+    # saturation, and the clear afterwards
+    array.input_stalls = 0xFFFD
+    for _ in range(4):
+        array.step(1, beat, 1)
+    results.check(stall_fields(array) == (0xFFFF, 0), f"saturation {stall_fields(array)}")
+    array.ahb_write(STREAM_STALLS, 0)
+    results.check(stall_fields(array) == (0, 0), "clear after saturation")
+
+    # core reset, whose synchronizer edges count nothing and refuse every access
+    array.step(1, beat, 1)
+    array.core_reset()
+    results.check(array.ahb_read(STREAM_STALLS) is None and not array.ahb_write(STREAM_STALLS, 0),
+                  "access during the core reset synchronizer")
+    for _ in range(3):
+        array.step(1, beat, 1)
+    results.check(stall_fields(array) == (1, 0), f"stalls after a core reset {stall_fields(array)}")
+
+
 def main():
     results = Results()
     round_trip(results)
     arithmetic(results)
     pipeline(results)
     interconnect(results)
+    stream_stalls(results)
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
 

@@ -69,6 +69,7 @@ module tcpa_ahb_slave (
     is_core_register = (haddr[11:2] == 10'h004)
                      | (haddr[11:2] == 10'h005)
                      | (haddr[11:2] == 10'h006)
+                     | (haddr[11:2] == 10'h007)
                      | (haddr[11:2] == 10'h008)
                      | (haddr[11:2] == 10'h009)
                      | (haddr[11:6] == 6'h01);
@@ -160,14 +161,31 @@ module tcpa_ahb_slave (
   end
 
   // holding registers
-  // no reset, so a reset of either domain never changes what the other side may still be sampling
+  // The address phase is kept on the AHB side until the request is raised. The registers that the core
+  // reads are loaded only at the edge where req rises, out of reset and with the synchronized
+  // acknowledge low, so nothing changes them while a request that an AHB reset cut may still reach
+  // the core. The write data is taken from the bus at that edge: the transfer is in its data phase with
+  // wait states, in which the master holds it. None of them is reset, so a reset of either domain never
+  // changes what the other side may still be sampling.
+  logic [11:2] phase_address;
+  logic        phase_write;
+  logic        issue;
+
+  always_comb begin
+    issue = (state == STATE_ISSUE) & ~ack_sync & core_up_sync;
+  end
+
   always_ff @(posedge hclk) begin
     if (state == STATE_IDLE && transfer) begin
-      req_address <= haddr[11:2];
-      req_write <= hwrite;
+      phase_address <= haddr[11:2];
+      phase_write <= hwrite;
     end
-    if (state == STATE_DATA) begin
-      req_wdata <= hwdata;
+    if (issue) begin
+      req_address <= phase_address;
+      req_write <= phase_write;
+      if (phase_write) begin
+        req_wdata <= hwdata;
+      end
     end
   end
 

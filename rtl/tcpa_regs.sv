@@ -14,6 +14,8 @@ module tcpa_regs (
   input  logic            block_active,
   input  logic            frame_error_set,
   input  logic [11:0]     status_halt,
+  input  logic            input_stall,
+  input  logic            result_stall,
 
   output logic            ctl_run,
   output logic            ctl_clear,
@@ -62,6 +64,7 @@ module tcpa_regs (
   logic select_mask;
   logic select_xbar0;
   logic select_xbar1;
+  logic select_stalls;
   logic select_ag;
   logic select_window;
   logic [2:0] ag_index;
@@ -78,6 +81,7 @@ module tcpa_regs (
     select_mask = req_address == 10'h006;
     select_xbar0 = req_address == 10'h008;
     select_xbar1 = req_address == 10'h009;
+    select_stalls = req_address == 10'h007;
     select_ag = req_address[11:6] == 6'h01;
     select_window = req_address[11:8] == 4'h8;
     ag_index = req_address[5:3];
@@ -133,6 +137,36 @@ module tcpa_regs (
       frame_error <= 1'b1;
     end else if (write_ok && select_status && req_wdata[2]) begin
       frame_error <= 1'b0;
+    end
+  end
+
+  // stream stall counters
+  // a clear and a counted cycle at one edge leave the count at 1, so no refused beat is lost
+  logic clear_stalls;
+  logic [15:0] input_stalls;
+  logic [15:0] result_stalls;
+
+  always_comb begin
+    clear_stalls = write_ok & select_stalls;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_stalls <= 16'h0000;
+    end else if (clear_stalls) begin
+      input_stalls <= {15'h0000, input_stall};
+    end else if (input_stall && input_stalls != 16'hFFFF) begin
+      input_stalls <= input_stalls + 16'h0001;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_stalls <= 16'h0000;
+    end else if (clear_stalls) begin
+      result_stalls <= {15'h0000, result_stall};
+    end else if (result_stall && result_stalls != 16'hFFFF) begin
+      result_stalls <= result_stalls + 16'h0001;
     end
   end
 
@@ -211,6 +245,9 @@ module tcpa_regs (
     end
     if (select_xbar1) begin
       read_data[7:0] = xbar_select[39:32];
+    end
+    if (select_stalls) begin
+      read_data = {result_stalls, input_stalls};
     end
     if (select_ag && !req_address[2]) begin
       read_data[6:0] = ag_base[ag_index];

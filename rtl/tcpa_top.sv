@@ -106,6 +106,15 @@ module tcpa_top (
   logic [7:0][6:0] ag_count0;
   logic [7:0][6:0] ag_count1;
 
+  // refused beats on both streams
+  logic input_stall;
+  logic result_stall;
+
+  always_comb begin
+    input_stall = s_axis_tvalid & ~s_axis_tready;
+    result_stall = m_axis_tvalid & ~m_axis_tready;
+  end
+
   tcpa_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -120,6 +129,8 @@ module tcpa_top (
     .block_active    (block_active),
     .frame_error_set (frame_error),
     .status_halt     (status_halt),
+    .input_stall     (input_stall),
+    .result_stall    (result_stall),
     .ctl_run         (ctl_run),
     .ctl_clear       (ctl_clear),
     .spine_run       (spine_run),

@@ -3,8 +3,8 @@ source $::env(TCPA_FLOW)/lib/global_route_layers.tcl
 # antenna diodes
 # The tile's abstract carries no antenna area, so the router cannot see that a gate driven by a tile
 # output is joined to its driver's diffusion only through the tile's own metal. Each such gate gets a
-# diode beside it. The top's own inputs get one each beside their first load, since the top is a
-# hardened block in the chip as well.
+# diode beside it. The top's own inputs, clocks included, get one each beside their first load, since
+# the top is a hardened block in the chip as well.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
@@ -39,7 +39,7 @@ set tile_diodes $count
 
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   foreach load [$net getITerms] {
