@@ -228,8 +228,8 @@ ERROR that depends on core state comes after the crossing.
      - immediate
    * - write to ``HSTATUS``
      - immediate
-   * - any core register access while the core domain is in reset, or while
-       ``HSTATUS[0]`` is 0
+   * - any core register access that begins while the core domain is in
+       reset, or after a core reset until ``HSTATUS[0]`` reads 1
      - after wait states
    * - write to ``XBAR_SEL0``, ``XBAR_SEL1``, ``AG_BASE``, ``AG_COUNT`` or the
        configuration window while the array runs or a start is pending
@@ -417,10 +417,9 @@ fields stay 0 and nothing is counted, although ``s_axis_tready`` is 0 then.
 An AHB reset alone leaves both fields counting. Cycles in which the array is
 stopped count like any other, because ``s_axis_tready`` is 0 while stopped
 and a beat offered then is refused. ``m_axis_tvalid`` can be 1 while stopped
-only for a result block that is finishing. Accesses follow the rules of every
-``clk`` register: wait states during the crossing, and ERROR while the core
-domain is in reset or ``HSTATUS[0]`` is 0. A write is never refused for a
-running array.
+only for a result block that is finishing. Accesses get the wait states and
+ERROR responses of every ``clk`` register (section "AHB-Lite slave"). A write
+is never refused for a running array.
 
 Configuration window
 --------------------
@@ -664,13 +663,16 @@ Requests that meet
        whenever both are active.
    * - an input beat and a stop in one cycle
      - A beat that meets ``s_axis_tready`` at 1 is written like any other.
-       ``s_axis_tready`` falls when the stop reaches the stream logic, and the
-       next start drops the partial block.
+       ``s_axis_tready`` is 0 from the third ``clk`` edge after the core
+       carries out the stop, which at the rated clocks is before the write's
+       OKAY. The next start drops the partial block.
    * - a result beat and a stop in one cycle
      - The beat stays offered, and the reader sends the rest of the block
        through ``tlast`` before it stops.
    * - a core reset during an AHB access
-     - The access ends with ERROR. A core register is at its reset value
+     - The access ends with ERROR, except one that the core carried out
+       before the reset, which can end with OKAY up to three ``hclk`` cycles
+       after the assertion. A core register is at its reset value
        afterwards. A configuration window write may or may not have reached
        the PEs, so each target word holds its old or its new value.
    * - an AHB reset during an AHB access
@@ -697,16 +699,17 @@ relation. Each reset is asserted asynchronously and released inside the macro
 through a synchronizer in its own domain, and either may be asserted alone.
 
 * While ``rst_n`` is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are 0,
-  every core register access ends with ERROR and ``HSTATUS`` reads 0. A
-  result block in progress ends without ``tlast``, so the receiver must drop
-  a packet shorter than 256 beats. After release every core register is at
-  its reset value, the array is stopped and every buffer half is empty.
+  and every core register access that begins then ends with ERROR.
+  ``HSTATUS[0]`` can read 1 for two ``hclk`` cycles after ``rst_n`` is
+  asserted, so ``rst_n`` must be held asserted for at least two ``hclk``
+  cycles. A result block in progress ends without ``tlast``, so the receiver
+  must drop a packet shorter than 256 beats. After release every core register
+  is at its reset value, the array is stopped and every buffer half is empty.
   Core register accesses end with ERROR until ``HSTATUS[0]`` reads 1, about
   three ``clk`` and two ``hclk`` cycles after the core reset synchronizer
-  releases, so software waits for that bit before it accesses a core
-  register. The instruction memories and the registers ``r0`` to ``r7``
-  keep their contents across a core reset but have no defined value after
-  power-up.
+  releases, so software waits for that bit before it accesses a core register.
+  The instruction memories and the registers ``r0`` to ``r7`` keep their
+  contents across a core reset but have no defined value after power-up.
 * While ``hresetn`` is asserted no AHB transfer is taken, ``ahb_hreadyout``
   is 1 and ``ahb_hresp`` is OKAY. The core keeps running and its
   configuration does not change. The slave's reset synchronizer releases it
@@ -721,11 +724,15 @@ through a synchronizer in its own domain, and either may be asserted alone.
 Stream restart
 --------------
 
-After a core reset and after every start the input beat counter is 0. The
-source must therefore begin at the first beat of a block (channels 0 and 1)
-after either. Start empties every buffer half, so blocks that were held in
-the buffers are dropped, input and result alike, except a result block that
-the reader had begun, which finishes before the start takes effect.
+After a core reset and after every start, the next beat taken is beat 0 of a
+block. A source that was inside a block keeps its beat offered, as
+AXI4-Stream requires, and ends that block through ``tlast``. The macro
+discards the rest of that block and sets ``STATUS.frame_error``, and it takes
+the next block whole. A source that begins a new block after the held beat
+loses that block as well, because its beat 255 comes without ``tlast``. Start
+empties every buffer half, so blocks that were held in the buffers are
+dropped, input and result alike, except a result block that the reader had
+begun, which finishes before the start takes effect.
 
 Programming
 -----------

@@ -244,7 +244,7 @@ The encoding is frozen.
    * - ``br_op``
      - 0
      - next
-     - PC + 1, and PC ``INSTR_DEPTH``-1 is followed by 0
+     - PC + 1
    * -
      - 1
      - loop0
@@ -259,9 +259,10 @@ The encoding is frozen.
      - jump
      - go to the target
 
-ALU arithmetic is 16-bit two's complement and wraps. The product is signed
-16 x 16 bits into 32 bits, and the 32-bit accumulator wraps on overflow
-(``2^31-1`` plus 1 gives ``-2^31``).
+In every branch operation PC + 1 of ``INSTR_DEPTH``-1 is 0, and the program
+goes on at instruction 0. ALU arithmetic is 16-bit two's complement and wraps.
+The product is signed 16 x 16 bits into 32 bits, and the 32-bit accumulator
+wraps on overflow (``2^31-1`` plus 1 gives ``-2^31``).
 
 .. list-table:: Operand codes
    :header-rows: 1
@@ -374,6 +375,8 @@ edge where all of them can load, and it leaves at once when no link selects
 
 The distances are counted in instructions, so stalls never change them. A FIFO
 that an instruction names, in any slot and any number of times, is read once.
+``alu_a``, and ``alu_b`` unless ``imm`` is set, name a FIFO in every ALU
+operation, mov included. ``mac_src`` names one only in mul and mac.
 With an unstalled pipeline and free links, a word that i writes to an output
 register enters the neighbour's FIFO three cycles after i leaves D, and the
 neighbour's instruction in D can use it in the cycle after that.
@@ -653,15 +656,15 @@ Each half of each buffer has a state.
      - empty
      - start, core reset
 
-The writer of a buffer takes halves in the order 0, 1, 0, 1 and begins only on
-an empty half. The reader takes halves in the same order and only full ones. A
-half changes owner only at block boundaries. A read of a half must never
-reach the SRAM before the last write of its block, and the first write into a
-freed half must never reach the SRAM before the last read of the previous
-block. After a discard the writer fills
-the same half again, so blocks keep their order. Ownership alone keeps the two
-ports from touching one word in one cycle, because the SRAM has no conflict
-handling.
+The writer of a buffer takes halves in the order 0, 1, 0, 1, from half 0 after
+a core reset and after every start, and begins only on an empty half. The
+reader takes halves in the same order and only full ones. A half changes owner
+only at block boundaries. A read of a half must never reach the SRAM before the
+last write of its block, and the first write into a freed half must never reach
+the SRAM before the last read of the previous block. After a discard the writer
+fills the same half again, so blocks keep their order. Ownership alone keeps
+the two ports from touching one word in one cycle, because the SRAM has no
+conflict handling.
 
 Address generators
 ------------------
@@ -716,11 +719,11 @@ one lane word per cycle, and the half becomes empty after its last read.
 
 The reader issues a read whenever fewer than four words are in flight or
 waiting in it. Two of these words cover the read latency, and the other two
-let a lane end its block a few cycles ahead of a slower lane, which the result
-reader waits for, without stalling the input stream. The reader can read one
-word per cycle while its lane takes one every two cycles, so a word can wait in
-the reader behind earlier words even when no stage ahead of it is full. Such
-edges are left out of the buffer path latency.
+let a lane end its block up to four cycles ahead of a slower lane, which the
+result reader waits for, without stalling the input stream. The reader can
+read one word per cycle while its lane takes one every two cycles, so a word
+can wait in the reader behind earlier words even when no stage ahead of it is
+full. Such edges are left out of the buffer path latency.
 
 Result side
 -----------
@@ -772,8 +775,8 @@ and starts at the same edge.
        ``STATUS.frame_error``
 
 Start empties every half, so blocks held in the buffers are dropped and the
-first beat accepted after start is beat 0 of a new block. A start requested
-while the result reader is inside a block waits, with
+first beat accepted after start is taken as beat 0 of a block. A start
+requested while the result reader is inside a block waits, with
 ``STATUS.start_pending`` set, until the block's ``tlast`` beat has been
 accepted. Otherwise start would cut the packet short and join it to the next
 one.
@@ -818,7 +821,9 @@ the crossing's holding registers.
    * - ``rst_n``
      - ``s_axis_tready`` and ``m_axis_tvalid`` are 0. A result block in
        progress ends without ``tlast``. Every AHB access to a core register
-       ends with ERROR, and ``HSTATUS`` stays readable with bit 0 clear.
+       that begins while ``rst_n`` is asserted ends with ERROR. ``HSTATUS``
+       stays readable, and its bit 0 clears within two ``hclk`` cycles of
+       the assertion.
      - The array is stopped with every configuration register at its reset
        value, every half empty and the beat counter at 0. Core-register
        accesses end with ERROR until ``HSTATUS[0]`` reads 1, about three
@@ -845,23 +850,29 @@ AHB crossing
 ============
 
 The AHB-Lite slave runs on ``hclk`` and reaches the core registers through a
-four-phase request and acknowledge handshake. The ``hclk`` side loads holding
-registers (address, write data, direction) and raises ``req``. The core side
-synchronizes ``req`` in a ``tcpa_sync``, performs the access on the rising edge
-of the synchronized ``req``, loads the read data and an error flag into its
-own holding registers and raises ``ack``. The ``hclk`` side synchronizes
-``ack`` and starts a new request only while the synchronized ``ack`` is 0.
-Held values are stable from request to acknowledge, so the data crossing is
-qualified by the handshake.
+four-phase request and acknowledge handshake. The ``hclk`` side keeps the
+address phase in registers of its own. At the edge where it raises ``req``,
+which it does only out of reset and while the synchronized ``ack`` is 0, it
+loads the holding registers (address, direction, write data). The write data
+is taken from the bus at that edge, since the master holds it through the
+wait states of the data phase. The core side synchronizes ``req`` in a
+``tcpa_sync``, performs the access on the rising edge of the synchronized
+``req``, loads the read data and an error flag into its own holding registers
+and raises ``ack``. The ``hclk`` side synchronizes ``ack``. Held values change only when a new request is raised, so the data
+crossing is qualified by the handshake, across a reset of either side too.
 
 The holding registers have no reset, and only ``req``, ``ack`` and the
 synchronizers are reset, so a reset on either side never changes a value under
 a synchronizer. Both handshake synchronizers reset to 1. A side that leaves
 reset first therefore waits to see the other side idle, so a request cut by a
-reset is never carried out twice and never completes with stale data. If the
-core domain enters reset while a request waits, the ``hclk`` side ends the
-transfer with ERROR. A core-register access takes about ten ``hclk`` cycles.
-The crossing paths are bounded at 7.0 ns, below one period of either clock, so
+reset is never carried out twice and never completes with stale data. A
+request that an AHB reset cuts can still reach the core up to three ``clk``
+edges after ``req`` rose. The released slave raises its first request at the
+fifth ``hclk`` edge after ``hresetn`` rises at the earliest, so the core has
+read the cut request's own values by then. If the core domain enters reset
+while a request waits that the core has not carried out, the ``hclk`` side
+ends the transfer with ERROR. A core-register access takes about ten ``hclk`` cycles. The
+crossing paths are bounded at 7.0 ns, below one period of either clock, so
 held values settle before the two-flop synchronizer can pass the request.
 
 Scan
