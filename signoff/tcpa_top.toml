@@ -60,7 +60,7 @@ reason = "the request and acknowledge of the four-phase handshake and the core's
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.req_address", "u_ahb.req_wdata", "u_ahb.req_write"]
-reason = "held by the AHB side from request to acknowledge and taken by the core only after the synchronized request"
+reason = "loaded by the AHB side only at the edge where it raises req, out of reset and with the synchronized acknowledge low, and taken by the core only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
