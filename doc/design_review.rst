@@ -69,12 +69,19 @@ The last column names the testbench run or sign-off run that covers it.
    * - DR-6
      - An AHB reset after the core had synchronized a write request cleared
        the holding registers, and the core wrote 0 to address 0. A core reset
-       during a read returned reset data with OKAY.
+       during a read returned reset data with OKAY. An AHB reset alone during
+       a core access let the next transfer, waiting in its address phase,
+       reload the holding registers, and the core wrote the cut write's data
+       to the waiting transfer's register.
      - high
-     - The holding registers have no reset, and only the request,
-       acknowledge and synchronizer flops are reset. A request that reached
-       the core is carried out at most once with its own address and data.
-     - reset_ahb, reset_core (each reset stepped across a write and a read)
+     - The holding registers have no reset and are loaded only at the edge
+       where the AHB side raises the request, out of reset and with the
+       synchronized acknowledge low. Only the request, acknowledge and
+       synchronizer flops are reset. A request that reached the core is
+       carried out at most once with its own address and data.
+     - reset_ahb, reset_core (each reset stepped across a write and a
+       read), reset_ahb (an AHB reset alone swept across a core access with
+       the next transfer waiting, array stopped and running)
    * - DR-7
      - A core reset at beat 137, with the hub still sending, restarted the
        even and odd beat parity, so channels 0 and 1 swapped with 2 and 3 for

@@ -434,6 +434,7 @@ module tcpa_tb;
   logic [31:0] xfer_rdata [0:XFER_MAX-1];
   int xfer_waits [0:XFER_MAX-1];
   int xfer_count = 0;
+  bit master_keeps_running = 1'b0;
 
   task automatic xfer_add(input logic sel, input logic [1:0] trans, input logic write, input logic [2:0] size,
                           input logic [11:0] addr, input logic [31:0] wdata, input int other_waits);
@@ -465,7 +466,8 @@ module tcpa_tb;
   endtask
 
   // Runs the transfer list pipelined. With aligned set the caller stands on an hclk edge and the first
-  // address phase goes out in this cycle. Returns cut when the ahb reset ends the sequence.
+  // address phase goes out in this cycle. Returns cut when an ahb reset is seen. The reset ends the
+  // sequence unless master_keeps_running is set, for a master that is not reset with the slave.
   // Outputs are sampled at the edge and inputs change DRIVE_DELAY after it, so that no flop of the
   // design can take a new value at the edge it was driven on.
   task automatic xfer_run(input bit aligned, output bit cut);
@@ -493,11 +495,13 @@ module tcpa_tb;
       @(posedge hclk);
       if (!hresetn) begin
         cut = 1'b1;
-        #(DRIVE_DELAY);
-        bus_idle();
-        bus_dp_ours = 1'b0;
-        bus_other_ready = 1'b1;
-        return;
+        if (!master_keeps_running) begin
+          #(DRIVE_DELAY);
+          bus_idle();
+          bus_dp_ours = 1'b0;
+          bus_other_ready = 1'b1;
+          return;
+        end
       end
       ready = ahb_hready === 1'b1;
       if (ready && data_valid) begin
@@ -2238,6 +2242,87 @@ module tcpa_tb;
     ahb_check(PE_MASK, 32'h00A, 32'hFFF);
   endtask
 
+  // An ahb reset alone at delay ns from the edge where the slave raises req for a PE_MASK write or
+  // read, while a write to a second register waits in its address phase. The master is not reset, so
+  // the bus takes that address phase at the first edge with ahb_hreadyout at 1, and the slave must
+  // ignore it. The second register is XBAR_SEL0 while stopped and CTRL while running.
+  task automatic cut_waiting_access(input bit read, input bit running, input real delay);
+    logic [11:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] mask;
+    logic [31:0] data;
+    string target_name;
+    string array_state;
+    string access;
+    string what;
+    bit cut;
+
+    if (running) begin
+      target = CTRL;
+      target_name = "CTRL";
+      array_state = "running";
+      old_value = 32'h1;
+      new_value = 32'h1;
+      mask = 32'h1;
+    end else begin
+      target = XBAR_SEL0;
+      target_name = "XBAR_SEL0";
+      array_state = "stopped";
+      old_value = 32'hA5F4_A1F0;
+      new_value = 32'h1111_1111;
+      mask = 32'hFFFF_FFFF;
+    end
+    access = "write";
+    if (read)
+      access = "read";
+    what = $sformatf("an ahb reset %0.1f ns from req of a PE_MASK %s, with a %s write waiting and the array %s",
+                     delay, access, target_name, array_state);
+
+    // PE_MASK goes last, so that the crossing holds write data that the second register must never take
+    ahb_write(target, old_value);
+    ahb_write(PE_MASK, 32'h0F0);
+    xfer_count = 0;
+    xfer_add(1'b1, NONSEQ, !read, WORD, PE_MASK, read ? 32'h0 : 32'h63A, 0);
+    xfer_add(1'b1, NONSEQ, 1'b1, WORD, target, new_value, 0);
+
+    // Eight idle cycles let the acknowledge of the last access clear, so that req rises at the second
+    // edge after a write is taken and at the first after a read.
+    hclk_cycles(8);
+    master_keeps_running = 1'b1;
+    fork
+      xfer_run(1'b1, cut);
+      begin
+        #(hclk_period * (read ? 2 : 3) + delay);
+        hresetn = 1'b0;
+        hclk_cycles(4);
+        #(DRIVE_DELAY);
+        hresetn = 1'b1;
+      end
+    join
+    master_keeps_running = 1'b0;
+    hclk_cycles(2);
+    wait_core_ready();
+
+    ahb_read(PE_MASK, data);
+    if (data[11:0] != 12'h0F0 && (read || data[11:0] != 12'h63A))
+      fail($sformatf("PE_MASK is %03h after %s", data[11:0], what));
+    ahb_read(target, data);
+    if ((data & mask) !== (old_value & mask))
+      fail($sformatf("%s is %08h after %s, expected %08h", target_name, data, what, old_value));
+    ahb_read(STATUS, data);
+    if (data[1:0] !== {1'b0, running})
+      fail($sformatf("STATUS is %08h after %s, so the array is no longer %s", data, what, array_state));
+  endtask
+
+  // every delay misses the hclk edges by at least 0.1 ns
+  task automatic sweep_waiting_access(input bit running);
+    for (int step = 0; step < 67; step++) begin
+      cut_waiting_access(1'b0, running, -4.9 + 0.5 * step);
+      cut_waiting_access(1'b1, running, -4.9 + 0.5 * step);
+    end
+  endtask
+
   task automatic test_reset_ahb;
     logic error;
     logic [31:0] data;
@@ -2246,6 +2331,10 @@ module tcpa_tb;
     int stalls_before [0:1];
     int low [0:1];
     power_up();
+
+    // ahb reset alone across a core access with the next transfer waiting, array stopped
+    sweep_waiting_access(1'b0);
+
     in_generated = 1'b1;
     in_total = UNLIMITED;
     out_mode = OUT_GENERATED;
@@ -2328,6 +2417,9 @@ module tcpa_tb;
     // step the reset across the cycles of a write and of a read, with the streams running
     for (int step = 0; step < 48; step++)
       cut_ahb_access(2.9 * step);
+
+    // ahb reset alone with the next transfer waiting, array running
+    sweep_waiting_access(1'b1);
     ahb_check(STATUS, 32'h1, 32'h7);
     results_before = out_count;
     wait_out_count(results_before + 512);
