@@ -196,11 +196,13 @@ $(TOP)/route.done: $(TOP)/global_route.done
 	$(call orfs,tcpa_top,do-5_2_route)
 	touch $@
 
-# The routed tile's GDS is merged into the top's. Antenna diodes are added as in the tile.
-$(eval $(call content_stamp,$(TOP)/stamps/finish,$(FINISH_SCRIPTS)))
+# The routed tile's GDS is merged into the top's. Registers far out on the tree's branch nets move to
+# a leaf, then antenna diodes are added as in the tile.
+TOP_FINISH_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/lib/,top_finish.tcl top_clock_leaves.tcl) $(FINISH_SCRIPTS)
+$(eval $(call content_stamp,$(TOP)/stamps/finish,$(TOP_FINISH_SCRIPTS)))
 
 $(TOP)/final.done: $(TOP)/route.done $(TILE)/final.done $(TOP)/stamps/finish
-	$(call orfs,tcpa_top,PRE_FILLCELL_TCL=$(FINISH_SCRIPTS) TCPA_ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
+	$(call orfs,tcpa_top,PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/lib/top_finish.tcl TCPA_ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
 	  do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call orfs,tcpa_top,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call orfs,tcpa_top,do-gds)
