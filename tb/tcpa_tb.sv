@@ -621,26 +621,31 @@ module tcpa_tb;
     end
   endtask
 
-  task automatic stalls_compare(input string what, input logic [31:0] data, input int low [0:1]);
+  task automatic stalls_compare(input string what, input logic [31:0] data, input int low_input, input int low_result);
     int value;
+    int low;
     string field;
     for (int f = 0; f < 2; f++) begin
       value = int'(data[16 * f +: 16]);
-      if (f == 0)
+      if (f == 0) begin
         field = "input_stalls";
-      else
+        low = low_input;
+      end else begin
         field = "result_stalls";
-      if (value < low[f] || value > stall_high[f])
-        fail($sformatf("%s: STREAM_STALLS %s is %0d, expected %0d to %0d", what, field, value, low[f],
+        low = low_result;
+      end
+      if (value < low || value > stall_high[f])
+        fail($sformatf("%s: STREAM_STALLS %s is %0d, expected %0d to %0d", what, field, value, low,
                        stall_high[f]));
     end
   endtask
 
   task automatic stalls_check(input string what, output logic [31:0] data);
     int low [0:1];
-    low = stall_low;
+    low[0] = stall_low[0];
+    low[1] = stall_low[1];
     ahb_read(STREAM_STALLS, data);
-    stalls_compare(what, data, low);
+    stalls_compare(what, data, low[0], low[1]);
   endtask
 
   task automatic stalls_clear(input logic [31:0] data);
@@ -1943,7 +1948,8 @@ module tcpa_tb;
     run = 0;
     limit = cycle + 20000;
     while (run < 64) begin
-      last = stall_total;
+      last[0] = stall_total[0];
+      last[1] = stall_total[1];
       @(negedge clk);
       run = (stall_total[0] != last[0] && stall_total[1] != last[1]) ? run + 1 : 0;
       if (cycle > limit)
@@ -2015,7 +2021,8 @@ module tcpa_tb;
     // The clear meets a counted edge in both fields, which are refused at every edge of its
     // transfer. Whatever that edge is, the two fields then differ by exactly the difference of
     // the edges counted since just before the transfer.
-    start_total = stall_total;
+    start_total[0] = stall_total[0];
+    start_total[1] = stall_total[1];
     start_edges = counted_edges;
     stalls_clear(32'h0);
     repeat (20) @(negedge clk);
@@ -2397,7 +2404,8 @@ module tcpa_tb;
     @(posedge hclk);
     #(hclk_period * 0.4);
     hresetn = 1'b0;
-    stalls_before = stall_total;
+    stalls_before[0] = stall_total[0];
+    stalls_before[1] = stall_total[1];
     clk_cycles(200);
     if (stall_total[0] == stalls_before[0] || stall_total[1] == stalls_before[1])
       fail("a stream was never refused during the ahb reset");
@@ -2405,13 +2413,14 @@ module tcpa_tb;
     #(DRIVE_DELAY);
     hresetn = 1'b1;
     hclk_cycles(2);
-    low = stall_low;
+    low[0] = stall_low[0];
+    low[1] = stall_low[1];
     xfer_count = 0;
     xfer_add(1'b1, NONSEQ, 1'b0, WORD, STREAM_STALLS, '0, 0);
     xfer_run(1'b1, cut);
     if (xfer_error[0])
       fail("STREAM_STALLS read in the first cycle after an ahb reset answered ERROR");
-    stalls_compare("first read after the ahb reset", xfer_rdata[0], low);
+    stalls_compare("first read after the ahb reset", xfer_rdata[0], low[0], low[1]);
     $display("STREAM_STALLS after the ahb reset: input %0d, result %0d", xfer_rdata[0][15:0], xfer_rdata[0][31:16]);
 
     // step the reset across the cycles of a write and of a read, with the streams running
@@ -2517,7 +2526,8 @@ module tcpa_tb;
     in_total = 1;
     clk_cycles(30);
     stalls_check("one beat refused while stopped", data);
-    low = stall_low;
+    low[0] = stall_low[0];
+    low[1] = stall_low[1];
     xfer_count = 0;
     xfer_add(1'b1, NONSEQ, 1'b1, 3'd0, STREAM_STALLS, 32'h0, 0);
     xfer_add(1'b1, NONSEQ, 1'b1, 3'd1, STREAM_STALLS, 32'h0, 0);
@@ -2533,7 +2543,7 @@ module tcpa_tb;
                        xfer_size[i]));
     if (xfer_error[xfer_count - 1])
       fail("STREAM_STALLS read after the error cases answered ERROR");
-    stalls_compare("after the error cases", xfer_rdata[xfer_count - 1], low);
+    stalls_compare("after the error cases", xfer_rdata[xfer_count - 1], low[0], low[1]);
     if (xfer_rdata[xfer_count - 1][15:0] == 16'h0)
       fail("STREAM_STALLS counted no refused input beat");
     stalls_clear(32'h89AB_CDEF);

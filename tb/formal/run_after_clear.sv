@@ -10,7 +10,9 @@ module run_after_clear (
   input  logic [31:0] req_wdata,
   input  logic        block_active,
   input  logic        frame_error_set,
-  input  logic [11:0] status_halt
+  input  logic [11:0] status_halt,
+  input  logic        input_stall,
+  input  logic        result_stall
 );
   logic            ack;
   logic [31:0]     ack_rdata;
