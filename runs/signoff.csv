@@ -23,20 +23,20 @@ tcpa_top,bench_macs_per_cycle,12
 tcpa_top,bench_out_beats_per_cycle,1
 tcpa_top,bench_window_end_ns,16180.6
 tcpa_top,bench_window_start_ns,8706.9
-tcpa_top,cell_area_um2,404432
+tcpa_top,cell_area_um2,405437
 tcpa_top,core_area_um2,5.68892e+06
 tcpa_top,die_area_um2,5.77334e+06
-tcpa_top,excepted_endpoints,4176
+tcpa_top,excepted_endpoints,4366
 tcpa_top,exceptions,18
-tcpa_top,hold_slack_ns,0.054096
+tcpa_top,hold_slack_ns,0.07078
 tcpa_top,max_delays_ns,7
 tcpa_top,multicycles,3
 tcpa_top,period_ns,7.407
-tcpa_top,power_mw,103.542
-tcpa_top,setup_slack_ns,0.485755
-tcpa_top,synth_cells,18074
-tcpa_top,timed_endpoints,22748
-tcpa_top,wire_length_um,1.94895e+06
+tcpa_top,power_mw,103.884
+tcpa_top,setup_slack_ns,0.439575
+tcpa_top,synth_cells,18299
+tcpa_top,timed_endpoints,23038
+tcpa_top,wire_length_um,1.94929e+06
 tcpa_top_eco,bench_cycles,1009
 tcpa_top_eco,bench_in_beats_per_cycle,1
 tcpa_top_eco,bench_macs_per_cycle,12
