@@ -21,77 +21,76 @@ gives what the chip needs beside them, and every figure names the run that
 made it. The layout behind the figures is the one with the antenna stage
 before fill, signed off at 5b42a14 (tile) and at 51757dd (top) and again,
 unchanged, by the release 1.1 run. Figures that name no run come from that
-run's sign-off and own checks, each named by its make target. The views, the
-antenna data, the capture mode and the hand-off folder are those of release
-1.1.
+run's sign-off and own checks, each named by its make target. Release 1.3
+changes the top's layout, and the figures that it changes are given in
+section "Release 1.3".
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 adds the read-only register ``STREAM_STALLS`` at 0x01C, which
+Release 1.3 adds the read-only register ``STREAM_STALLS`` at 0x01C, which
 counts the beats that the macro refused on each stream (Aedicule-TCPA
-interface, section "Stream stall counters"). It is a functional change of the
-top alone, made as an ECO on release 1.1's routed top. The ports, the pins,
-their order and shapes, the outline and every tile are those of release 1.1,
-and no released cell moved. The only other change seen by the chip is an
-antenna diode on the ``hclk`` net inside the macro, so that a chip antenna
-check that reads the LEF passes at that pin (section "Antenna data"). Software
-that never accesses 0x01C sees no difference, except that an access to 0x01C
-now ends with OKAY instead of ERROR.
+interface, section "Stream stall counters"), and loads the AHB crossing's
+holding registers only as the request rises, so that an AHB reset alone can
+no longer let a waiting transfer's address reach the core (Aedicule-TCPA
+specification, section "AHB crossing"). The top is a new layout of the same
+floorplan. The ports, the pins, their order and shapes, the outline and the
+tiles are those of release 1.1. Software that never accesses 0x01C sees no
+difference, except that an access to 0x01C ends with OKAY instead of ERROR.
 
-Release 1.2 is signed off (run record "Release 1.2"). Every figure in the
-rest of this document is release 1.1's. Those that release 1.2 changes are
-below, from its sign-off at 322691e and its own checks (``make eco-checks``
-groups, run on the ECO layout); the rest hold for both releases. The ECO
-macro's hand-off folder (GDS, LEF with antenna figures, Liberty at slow,
-typical and fast and the shift views, netlist, SPEF, SDCs by mode and corner,
-pin order, manifest) is written by ``make eco-handoff`` into
-``build/eco_checks/handoff``, with the tile's beside it.
+Release 1.3 is signed off (run record "Release 1.3"). Every figure in the
+rest of this document is release 1.1's unless it names release 1.3. Those of
+the top that release 1.3 changes are below, from its sign-off and own checks
+on the clean clone of fc74f3c. The tile's hold for both releases.
 
-.. list-table:: What release 1.2 changes for the chip
+.. list-table:: What release 1.3 changes for the chip
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Item
      - Release 1.1
-     - Release 1.2
+     - Release 1.3
      - Source
    * - ports, pins, pin order, outline, supply pins
      - as below
      - unchanged
-     - sign-off ``frozen`` (ports, pins, pin_order, outline kept)
+     - ``check-pin-order``, ``check-floorplan``, sign-off goals
    * - register map
      - 0x01C reserved, ERROR response
      - ``STREAM_STALLS``, read-only, OKAY
      - Aedicule-TCPA interface, "Stream stall counters"
    * - mean ``hclk`` arrival from the pin, slow / fast
      - 1.165 / 0.473 ns
-     - 1.234 / 0.500 ns
+     - 1.294 / 0.518 ns
      - sign-off clock figures
    * - mean ``clk`` arrival from the pin, slow / fast
      - 3.211 / 1.324 ns
-     - 3.225 / 1.329 ns
+     - 3.263 / 1.349 ns
      - sign-off clock figures
    * - workload power at typical
      - 103.54 mW
-     - 103.96 mW
+     - 103.88 mW
      - sign-off power
-   * - static IR drop at the top
+   * - static IR drop at the top, worst rail
      - 0.160%
-     - 0.161%
+     - 0.157%
      - sign-off drop
-   * - scan chain 6 (``scan_in[6]`` to ``scan_out[6]``)
-     - 2,940 flops
-     - 2,972 flops
-     - ``make eco-scan-shift``
-   * - antenna diode on ``hclk`` inside the macro
+   * - scan chains 6 and 7 (``clk`` and ``hclk`` flops outside the tiles)
+     - 2,940 and 89 flops
+     - 2,972 and 100 flops
+     - ``scan-shift``
+   * - antenna diode on ``clk`` and ``hclk`` inside the macro
      - none
-     - one ``sg13g2_antennanp``
-     - ECO patch
-   * - ``hclk`` antenna headroom from the LEF figures (Metal4)
-     - -69.5 against 200
-     - 40,035 against 40,308 (29,041 um2 of chip metal)
-     - ``make eco-handoff`` (run record "Antenna data in both LEFs")
+     - one ``sg13g2_antennanp`` each, beside the first load
+     - the top's flow
+   * - antenna headroom from the LEF figures (Metal4), ``hclk`` / ``clk``
+     - -69.5 / 50.8 against 200
+     - 40,035 / 40,155 against 40,308 (29,041 and 58,258 um2 of chip metal)
+     - ``handoff-lef-antenna``
+   * - electromigration, worst at the top
+     - 0.850 of the limit
+     - 0.862 of the limit, the same kind of tile pin shape
+     - ``em-check``
 
 Outline and placement
 =====================
@@ -268,13 +267,10 @@ behind it, taken from the final database: ``ANTENNAGATEAREA`` (the gates that
 the net reaches inside the macro, the tiles' and SRAMs' pins by their own
 LEF figures), ``ANTENNADIFFAREA`` (the diffusion of the driving cell or the
 port diode) and ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` on
-each layer. Every data and control input has a diode at the pin. Its
-remaining cumulative ratio on Metal4 is about 40,140 or more against a limit
-of 40,308. ``clk`` and ``hclk`` have no diode, and their limit is 200.
-``clk`` leaves 50.8 (73.7 um2 of Metal4 at its gate area). ``hclk`` reads
-269.5 before any chip wire when its partial areas are summed, although
-the check on the database, which orders the metal by layer, leaves 67.3.
-Run record "Antenna data in both LEFs" gives the figures and the checks.
+each layer. Every input, ``clk`` and ``hclk`` included, has a diode beside
+its first load, and its remaining cumulative ratio on Metal4 is 38,757 or
+more against a limit of 40,308 (release 1.3 run). Run record "Antenna data in
+both LEFs" gives the figures and the checks.
 
 Supplies
 ========
@@ -355,8 +351,9 @@ chip's grid or the package. If the chip counts its own drop, from its supply
 to the macro's TopMetal2 pins, against the same 3% per rail, 2.81% is left for
 it on either rail with the macro as measured.
 
-The worst current density in the top's grid is 0.850 of the technology LEF's
-DC limit (``VSS``, Metal4), from the own checks at 51757dd (``make em-check``).
+The worst current density in the top's grid is 0.862 of the technology LEF's
+DC limit (``VSS``, Metal4), from the release 1.3 run's own checks (``make
+em-check``).
 
 Clocks
 ======
@@ -672,8 +669,7 @@ Limits and open points
 * The top's sign-off runs the kit's main rule decks only (590 rules,
   0 markers), while the tile's runs the main and extra decks (862 rules,
   0 markers). ``make drc-full-top`` ran the top with the extra decks on the
-  released layout, which release 1.1 keeps, and ended with 0 violations in
-  862 rules (run record "The top's DRC with the kit's extra rule decks").
+  release 1.3 layout and ended with 0 violations in 862 rules (run record "The top's DRC with the kit's extra rule decks").
 * The views are exact for ``sg13g2_buf_4`` at the pins and 20 fF at the
   outputs. Another driver or load is read from the tables' slopes, which were
   timed from ideal ramps. Their clock-to-output arcs carry no derate, so the
@@ -687,12 +683,8 @@ Limits and open points
   capacitance range, whose upper end OpenSTA takes on the late side, so every
   data path times slower with it. Which revision is the more accurate was not
   judged.
-* ``hclk`` has no antenna diode at the top. Read as a cumulative sum of the
-  LEF's partial areas, its net inside the macro already exceeds the Metal4
-  ratio of 200 (269.5), although the layer-ordered check on the database
-  leaves 67.3 (section "Antenna data").
 * The top's electromigration run reads the tiles' Metal4 pin shapes as wires
-  of the layer's minimum width and gives 0.850 of the limit there. Solved on
+  of the layer's minimum width and gives 0.862 of the limit there. Solved on
   the tile's own layout, the straps reach 0.126 at most (run record
   "Electromigration on the tile's Metal4 straps").
 * No chip-level run has used the abstract. Pin access at the south edge, the

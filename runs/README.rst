@@ -216,6 +216,7 @@ The records:
 - :doc:`timing_views`: views with sign-off's derates, against sign-off and flat timing
 - :doc:`release_1.1`: release 1.1, its run and the comparison with release 1.0
 - :doc:`release_1.2`: the stream stall counters and the ``hclk`` diode as an ECO on release 1.1's top, its three layouts and its sign-off
+- :doc:`release_1.3`: the AHB crossing fix with the stall counters in the RTL, the top built anew, the clock leaf step and the sign-off
 - ``signoff.csv``: the main figures of the recorded sign-off runs, written by ``signoff run --record``
 
 

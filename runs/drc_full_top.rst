@@ -49,3 +49,23 @@ capture simulation and the ECO's clean-clone run:
 
 The tiles and the SRAMs are black boxes in this run, as in release 1.1's; the
 tile is unchanged and keeps its own verdict, and density was not checked.
+
+Release 1.3
+-----------
+
+``make drc-full-top DRC_FULL_CORES=5`` ran on the release 1.3 layout in the
+main build, whose ``6_final.odb`` equals the clean clone's of fc74f3c
+(d09c710b03da473c), from 22:38 to 23:41 on 23 December, beside the clone's
+own checks:
+
+.. code-block:: none
+
+   signoff run build/drc_full/tcpa_top.toml --only drc -j 5 -v --out build/signoff_drc_full
+   PASS  drc          3 of 3 items passed, 3734 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules
+   figures: drc_violations=0
+
+The tiles and the SRAMs are black boxes, as before, and the tile keeps release
+1.1's verdict.

@@ -132,3 +132,21 @@ other inputs with a diode (40,141.9 at least). ``clk``
 keeps the smallest headroom of the top, 50.78 by the LEF figures (73.68 um2
 of metal), as in release 1.1; the smallest cut headroom is ``clk``'s 19.93
 on Via3.
+
+Release 1.3
+-----------
+
+Release 1.3's top flow puts a diode beside the first load of every input pin,
+the clocks included (``flow/lib/top_global_route.tcl``). ``make
+handoff-lef-antenna`` in the release run on the clean clone of fc74f3c:
+
+.. code-block:: none
+
+   clk                      Metal4     1.4508    2.0154    40308    152.17  40155.83  58258.08  40157.28  58260.18   1007.63 Via2
+   hclk                     Metal4     0.7254    2.0154    40308    272.31  40035.69  29041.89  40134.76  29113.75   1007.50 Via2
+   smallest headroom from the LEF figures: scan_in[7] 38757.14 (8263.02 um2 of metal)
+   smallest headroom from the flow's checker: m_axis_tready 39341.49 (7109.01 um2 of metal)
+   smallest cut headroom: s_axis_tdata[13] 1006.71 on Via2
+
+``hclk`` keeps release 1.2's headroom of 40,035, and ``clk`` goes from 50.8
+to 40,155. No input of the top is left at the limit of 200.
