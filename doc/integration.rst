@@ -41,7 +41,7 @@ difference, except that an access to 0x01C ends with OKAY instead of ERROR.
 Release 1.3 is signed off (run record "Release 1.3"). Every figure in the
 rest of this document is release 1.1's unless it names release 1.3. Those of
 the top that release 1.3 changes are below, from its sign-off and own checks
-on the clean clone of fc74f3c. The tile's hold for both releases.
+on the release run's clone at fc74f3c. The tile's hold for both releases.
 
 .. list-table:: What release 1.3 changes for the chip
    :header-rows: 1

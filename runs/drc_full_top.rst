@@ -54,7 +54,7 @@ Release 1.3
 -----------
 
 ``make drc-full-top DRC_FULL_CORES=5`` ran on the release 1.3 layout in the
-main build, whose ``6_final.odb`` equals the clean clone's of fc74f3c
+main build, whose ``6_final.odb`` equals the release clone's at fc74f3c
 (d09c710b03da473c), from 22:38 to 23:41 on 23 December, beside the clone's
 own checks:
 

@@ -138,7 +138,7 @@ Release 1.3
 
 Release 1.3's top flow puts a diode beside the first load of every input pin,
 the clocks included (``flow/lib/top_global_route.tcl``). ``make
-handoff-lef-antenna`` in the release run on the clean clone of fc74f3c:
+handoff-lef-antenna`` in the release run's clone at fc74f3c:
 
 .. code-block:: none
 

@@ -66,8 +66,8 @@ longer than the flow from RTL. Folding the three patches of release 1.2 into
 the whole design again. The ECO recipe stays in the tree outside the Makefile
 and CI and runs at 2bcec8e, since its patches apply only to the sources before
 44639dc. The top's flow now puts a diode beside the first load of every input
-pin, the clocks included, which gives ``hclk`` the diode that release 1.2
-added by hand.
+pin, the clocks included, which gives ``hclk`` the diode that release 1.2's
+ECO patch added.
 
 The runs
 --------
@@ -99,9 +99,13 @@ again.
    [INFO FLW-0991] top_clock_leaves: u_lane2.word\[0\]\[1\]$_DFFE_PP_ from clknet_7_8_0_clk_regs (442.3 um from its buffer) to clknet_leaf_18_clk_regs
    [INFO FLW-0992] top_clock_leaves: 2 registers moved to leaf nets
 
-The release run was a clean clone of fc74f3c in a folder outside the
-project's parent, with an empty build folder: ``make signoff
-SIGNOFF_FLAGS=--record``. It built the tile and the top and signed both off:
+The release run was a clone in a folder outside the project's parent. It was
+taken at d0153aa with an empty build folder, and its first ``make signoff``
+built both levels and was stopped during the top's sign-off, once the working
+build had shown the slew miss. It was then fast-forwarded to fc74f3c, and
+``make signoff SIGNOFF_FLAGS=--record`` ran again. The content stamps redid
+the top's finish stage and everything after it, and the tile's sign-off and
+views. It signed both levels off:
 
 .. code-block:: none
 
@@ -134,7 +138,7 @@ The record was compared at both levels (20 of 20 and 22 of 22 items).
 Own checks
 ----------
 
-Each ran in the clean clone's ``make signoff`` on the release 1.3 layout,
+Each ran in the release clone's ``make signoff`` on the release 1.3 layout,
 unless the row names another run.
 
 .. list-table::
@@ -192,7 +196,7 @@ Before and after
 
    * - figure
      - release 1.2 (ECO on release 1.1)
-     - release 1.3 (fc74f3c, clean clone)
+     - release 1.3 (fc74f3c, release clone)
    * - setup, func / shift / capture, slow (ns)
      - +0.395 / +0.444 / +0.443
      - +0.440 / +0.524 / +0.524

@@ -23,8 +23,10 @@ registers, so the core wrote one transfer's data to another's register. The
 holding registers are now loaded only at the edge where the slave raises its
 request (doc/plan.rst, "AHB crossing"), and `reset_ahb` sweeps that case. The
 top is built anew from this RTL. The tile's RTL and layout are release 1.1's:
-every stage database of the tile equals release 1.1's. On a clean clone of
-fc74f3c, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for the tile
+every stage database of the tile equals release 1.1's. On a clone built from
+an empty build folder at d0153aa and fast-forwarded to fc74f3c, whose flow
+change redid the top's finish stage onward, `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for the tile
 (27 checks) and the top (29 checks) and ran every own check. With that record
 committed (e0d7708), `signoff run --release` on the same build gave SIGNOFF
 PASS with the release bars for the tile (28 checks) and the top (30 checks),
