@@ -187,6 +187,9 @@ unless the row names another run.
      - a tile with both PEs inactive 1.37 mW
    * - DRC with the kit's extra decks (``drc-full-top``, main build)
      - 0 violations in 862 rules, 3,734 s on 5 cores
+   * - scan capture (``capture-sim-top``, main build at d54b229)
+     - 18,390 flops, 100 random patterns against the RTL, 0 mismatches in
+       1,839,000 bits, 0 unknown, 0 unmapped, 5,642 s on 12 jobs
 
 Before and after
 ----------------
@@ -256,8 +259,8 @@ Weak points and what was not run
   cut request's acknowledge arrives and then take that acknowledge for its
   next request, with the cut request's read data. The routed paths are far
   shorter than the bound, and no run has shown it.
-- The capture simulation (``make capture-sim``) has not been run to the end
-  on release 1.3's netlist. A run on the first layout's netlist was stopped
-  unfinished to free its cores. The last capture result is release 1.2's.
+- The capture simulation ran on the top alone, with 100 random patterns and
+  without the 29 directed ones, on 12 jobs to finish in the time at hand. The
+  tile's netlist is release 1.1's and keeps its own result.
 - The ECO recipe of release 1.2 does not run at the current commit. It is
   kept for the record at 2bcec8e.

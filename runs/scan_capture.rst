@@ -124,3 +124,19 @@ netlist in each tile), 6 jobs, 05:42 to 09:23 on 23 December:
 
 The 32 new flops of the stall counters are mapped to the patched RTL's
 registers and compared.
+
+Release 1.3
+-----------
+
+``make capture-sim-top CAPTURE_JOBS=12 CAPTURE_DIRECTED=0`` ran on the release
+1.3 top netlist in the main build (its ``6_final.odb`` equals the release
+clone's at fc74f3c), against ``rtl/``, from 23:54 on 23 December to 01:36:
+
+.. code-block:: none
+
+   capture: tcpa_top: 10008 of 18388 register bits took a new value in the 100 random patterns
+   capture: tcpa_top: 18390 scan flops, 8 chains, 100 patterns, 1839000 bits compared, 0 mismatches, 0 unknown, 0 unmapped flops, 333064 netlist test cycles in 5642 s, pass
+
+The 29 directed patterns were left out to finish in the time at hand, and the
+bad inputs (``capture-sim-bad``) and the tile were not run again. The tile's
+netlist is release 1.1's.

@@ -81,7 +81,7 @@ CI.
 | flat timing, both levels | WNS >= 0 | setup +0.315 ns overall: +0.419 ns inside tiles, +1.200 ns tile to tile, +1.008 ns tile and spine, +0.315 ns inside the top; hold +0.058 ns at fast (+0.058 ns inside tiles) | release 1.3 run, `make flat-timing` |
 | clock arrival over both levels | tiles within 0.2 ns, spine on their mean, SRAMs about 0.7 ns ahead | slow: tiles within 0.170 ns (ports 0.174 ns), spine 0.144 ns early, SRAMs 0.588 to 0.816 ns ahead; fast: SRAMs 0.262 to 0.366 ns ahead (not judged) | release 1.3 run, `make clock-skew` |
 | scan shift | every chain shifts | 10 chains (tile 1,276 and 1,275; top 6 x 2,553, 2,972, 100), 0 mismatches | release 1.3 run, `scan-shift` |
-| scan capture | simulated on the final netlists, at least 100 patterns per level | tile 2,551 flops and top 18,347 flops, 100 random patterns each, 0 mismatches in 255,100 and 1,834,700 bits; release 1.2 top 18,379 flops, 100 random and 29 directed patterns against the patched RTL, 0 mismatches in 2,370,891 bits; release 1.3's top netlist not yet simulated; no fault coverage (no ATPG tool) | 55d3294 on the release 1.1 layouts, `make capture-sim`; release 1.2 layout, `make eco-capture` (runs/scan_capture.rst, runs/release_1.2.rst) |
+| scan capture | simulated on the final netlists, at least 100 patterns per level | tile 2,551 flops and top 18,347 flops, 100 random patterns each, 0 mismatches in 255,100 and 1,834,700 bits; release 1.2 top 18,379 flops, 100 random and 29 directed patterns against the patched RTL, 0 mismatches in 2,370,891 bits; release 1.3 top 18,390 flops, 100 random patterns, 0 mismatches in 1,839,000 bits; no fault coverage (no ATPG tool) | 55d3294 on the release 1.1 layouts, `make capture-sim`; release 1.2 layout, `make eco-capture`; release 1.3 layout, `make capture-sim-top` at d54b229 (runs/scan_capture.rst, runs/release_1.3.rst) |
 | timing views | at most sign-off's slack (10 ps) and at most 0.1 ns below, every port group, func and shift, slow and fast | every group and port within 0.2 ps of sign-off (66 rows) | release 1.3 run, `make handoff-check` (runs/timing_views.rst) |
 | tile boundary in the top's sign-off | at most 20 ps above flat timing and 0.1 ns below, every tile pin | every tile pin -69.5 to +16.6 ps, func, shift and capture at slow and fast | release 1.3 run, `make boundary-check` (runs/timing_views.rst) |
 | DRC, LVS | no violation | tile 0 markers (main and extra decks) and clean; top 0 markers in the main rule decks (590 rules) and clean; top with the kit's extra decks 0 violations in 862 rules | release 1.1 run (tile) and release 1.3 run (top), sign-off; `make drc-full-top` on 8 cores at 1cd0edd, 6,584 s; release 1.3 0 violations in 862 rules, `make drc-full-top` on 5 cores, 3,734 s (runs/drc_full_top.rst) |
@@ -113,8 +113,8 @@ with the tile's views, which read every path across a tile boundary within
 
 Open and weak points:
 
-- Release 1.3's scan capture was not simulated: the top's netlist is new and
-  the last capture result is release 1.2's (runs/release_1.3.rst).
+- Release 1.3's capture simulation ran 100 random patterns on the top
+  without the 29 directed ones, to finish in the time at hand.
 - The worst clock slew at typical is 135.3 ps of 150, at `u_rst_ahb.sync_q`,
   794 um from the last `hclk` buffer. The clock leaf step moves registers only
   off branch nets, and the `hclk` tree's last level drives registers alone.
