@@ -712,7 +712,8 @@ through a synchronizer in its own domain, and either may be asserted alone.
   contents across a core reset but have no defined value after power-up.
 * While ``hresetn`` is asserted no AHB transfer is taken, ``ahb_hreadyout``
   is 1 and ``ahb_hresp`` is OKAY. The core keeps running and its
-  configuration does not change. The slave's reset synchronizer releases it
+  configuration does not change. ``hresetn`` must be held asserted for at
+  least two ``clk`` cycles. The slave's reset synchronizer releases it
   at the second rising ``hclk`` edge after ``hresetn`` rises, so the first
   address phase that it takes is sampled at the third rising edge. A
   transfer started earlier is not taken, and the master must not start one,

@@ -864,12 +864,14 @@ crossing is qualified by the handshake, across a reset of either side too.
 The holding registers have no reset, and only ``req``, ``ack`` and the
 synchronizers are reset, so a reset on either side never changes a value under
 a synchronizer. Both handshake synchronizers reset to 1. A side that leaves
-reset first therefore waits to see the other side idle, so a request cut by a
-reset is never carried out twice and never completes with stale data. A
-request that an AHB reset cuts can still reach the core up to three ``clk``
-edges after ``req`` rose. The released slave raises its first request at the
-fifth ``hclk`` edge after ``hresetn`` rises at the earliest, so the core has
-read the cut request's own values by then. If the core domain enters reset
+reset first therefore waits to see the other side idle. With ``hresetn`` held
+asserted as long as the interface requires, a request cut by a reset is
+never carried out twice and never completes with stale data. A request that
+an AHB reset cuts can still reach the core up to three ``clk`` edges after
+``req`` rose. The released slave raises its first request at the fifth
+``hclk`` edge after ``hresetn`` rises at the earliest, so with that reset
+width the core has read the cut request's own values and acknowledged it by
+then. If the core domain enters reset
 while a request waits that the core has not carried out, the ``hclk`` side
 ends the transfer with ERROR. A core-register access takes about ten ``hclk`` cycles. The
 crossing paths are bounded at 7.0 ns, below one period of either clock, so

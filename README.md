@@ -118,11 +118,6 @@ Open and weak points:
 - The worst clock slew at typical is 135.3 ps of 150, at `u_rst_ahb.sync_q`,
   794 um from the last `hclk` buffer. The clock leaf step moves registers only
   off branch nets, and the `hclk` tree's last level drives registers alone.
-- A request that an AHB reset cuts is read by the core long before the slave
-  can raise the next one. Its acknowledge could still be taken for the next
-  request's only if the reset were asserted and released within one `hclk`
-  cycle and both handshake wires took close to the 7.0 ns bound; no run has
-  shown it (runs/release_1.3.rst).
 - The top's views are exact behind `sg13g2_buf_4` and into 20 fF, the
   specification's port driver and load. Other drivers and loads read the
   tables' slopes, timed from ideal ramps (runs/timing_views.rst).
