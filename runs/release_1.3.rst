@@ -258,7 +258,12 @@ Weak points and what was not run
   paths each took close to the whole bound, the released slave could sample ``ack`` before a
   cut request's acknowledge arrives and then take that acknowledge for its
   next request, with the cut request's read data. The routed paths are far
-  shorter than the bound, and no run has shown it.
+  shorter than the bound, and no run has shown it. Settled after the release
+  in the documents alone (3a08c4e): the interface now requires ``hresetn`` to
+  be held asserted for at least two ``clk`` cycles, so the cut request's
+  acknowledge is raised before the released slave samples it at any ratio of
+  the clocks, and at the rated clocks for crossing paths up to 20 ns together.
+  The layout and the sign-off of release 1.3 are unchanged by it.
 - The capture simulation ran on the top alone, with 100 random patterns and
   without the 29 directed ones, on 12 jobs to finish in the time at hand. The
   tile's netlist is release 1.1's and keeps its own result.
